@@ -254,17 +254,20 @@ Each cycle the arbiter gives one slot, in this order, to
 3. the oldest recirculated descriptor,
 4. a table write.
 
-A table write that has waited 16 cycles lowers ``dsc_ready`` so that the pin
-register is empty for its slot.
+A table write becomes urgent at the edge at which it has waited 16 edges
+without a slot. That edge loads ``dsc_ready`` low, and the write takes the
+next slot ahead of the pin register. A descriptor accepted at that same edge
+waits one more cycle in the pin register.
 
-Let ``free`` be the number of free recirculation entries and ``queue_free``
-the number of free output-queue entries after an edge, and ``held`` 1 if the
-pin register holds a descriptor after that edge, else 0. The edge loads
-``dsc_ready`` high exactly when all of these hold:
+Let ``free`` be the number of free recirculation entries after an edge,
+``queue_free`` the number of free output-queue entries after it, not counting
+an entry that the edge itself freed, and ``held`` 1 if the pin register holds
+a descriptor after that edge, else 0. The edge loads ``dsc_ready`` high
+exactly when all of these hold:
 
 - ``free >= 2 + held``,
 - ``queue_free >= 1 + held``,
-- no table write has reached its 16th cycle of waiting,
+- no table write becomes urgent at that edge or is urgent,
 - MBIST has not asked the slice to stop (``bist_hold`` low),
 - the slice is not in reset (see Resets).
 
@@ -309,7 +312,8 @@ Table-write bus, events and MBIST at the slice
        enters the output queue
    * - ``evt_backpressure``
      - out
-     - high in each cycle with ``dsc_valid`` high and ``dsc_ready`` low
+     - high in the cycle after each cycle with ``dsc_valid`` high and
+       ``dsc_ready`` low (registered, so no path runs from the pins to it)
    * - ``bist_hold``
      - in
      - level; lowers ``dsc_ready`` and stops table writes
