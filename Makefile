@@ -1,0 +1,207 @@
+# Mousebird-IPP build
+
+LEVEL ?= ipp_slice
+RECIRC_DEPTH ?= 8
+NUM_CORES ?= 8
+SYNTH_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all synth floorplan place cts route final abstract image check equiv ci signoff cell-counts clean FORCE
+all: place
+
+include tools/tools.mk
+
+BUILD = build/$(LEVEL)
+BUILD_DIR = $(CURDIR)/$(BUILD)
+STAMPS = $(BUILD)/stamps
+RESULTS = $(BUILD_DIR)/orfs/results/asap7/$(LEVEL)/base
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+STAMP = python3 scripts/stamp.py
+
+# Sources and the constraints that synthesis and layout share
+SOURCES = $(shell python3 scripts/design_files.py $(LEVEL))
+FLOW_SDC ?= $(firstword $(wildcard constraints/$(LEVEL)/flow.sdc) constraints/$(LEVEL)/func.sdc)
+PARAMETERS_ipp_slice = RECIRC_DEPTH=$(RECIRC_DEPTH)
+BLACKBOXES_ipp_top = ipp_slice
+CLOCKS_ipp_slice = clk
+CLOCKS_ipp_top = clk pclk tck
+
+# Cells: three flavours at the slow corner, macros last
+MACROS = fakeram7_256x32 fakeram_256x64 fakeram7_128x64
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SLOW_CELL_LIBS = $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SLOW_LIBS = $(SLOW_CELL_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Cells that neither synthesis nor repair may pick: the platform's weak
+# cells, scan flops and clock gates (placed on purpose only), and flops
+# without a scan twin
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# The stock flow, one stage at a time, on the layout tool of tools/tools.mk
+ORFS = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(BUILD_DIR)/orfs \
+  FLOW_BUILD=$(BUILD_DIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(DONT_USE)' \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Write a stage's DEF and netlist, then its timing report: $(1) stage, $(2) folder
+define stage_views
+	mkdir -p $(2)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	  VIEW_STAGE=$(1) VIEW_OUT=$(CURDIR)/$(2)/$(LEVEL) > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(1) \
+	  VIEW_STAGE=$(1) VIEW_OUT=$(CURDIR)/$(2)/$(LEVEL) > /dev/null
+	python3 scripts/count_cells.py $(2)/$(LEVEL).def --slvt-limit 28
+	sed -n '1,12p' $(2)/$(LEVEL).timing.txt
+endef
+
+# Synthesis
+NETLIST = $(BUILD)/synth/$(LEVEL).v
+SYNTH_ENV = DESIGN_NAME=$(LEVEL) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
+  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SOURCES="$(SOURCES)" \
+  SYNTH_BLACKBOXES="$(BLACKBOXES_$(LEVEL))" SYNTH_THREADS=$(SYNTH_THREADS) \
+  SYNTH_SDC=$(abspath $(FLOW_SDC)) SYNTH_SDC_DIR=/opt/signoff
+
+$(STAMPS)/synth.sha: FORCE
+	@$(STAMP) $@ --files $(SOURCES) $(wildcard $(dir $(FLOW_SDC))*) tools/synth.tcl tools/tools.mk scripts/design_files.py \
+	  --values "$(PARAMETERS_$(LEVEL))" "$(DONT_USE)" "$(SLOW_LIBS)"
+
+$(NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	$(SYNTH_ENV) SYNTH_PARAMETERS="$(PARAMETERS_$(LEVEL))" SYNTH_OUT_DIR=$(BUILD_DIR)/synth \
+	  SYNTH_NETLIST=$(BUILD_DIR)/synth/$(LEVEL).v $(synth_run) > $(BUILD)/synth/synth.log 2>&1 \
+	  || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	python3 scripts/count_cells.py $@ --slvt-limit 28
+
+synth: $(NETLIST)
+
+# Cell counts at the accepted recirculation depths
+cell-counts: FORCE
+	for depth in 4 8 12; do \
+	  out=$(BUILD_DIR)/depth/$$depth; rm -rf $$out; mkdir -p $$out; \
+	  $(SYNTH_ENV) SYNTH_PARAMETERS="RECIRC_DEPTH=$$depth" SYNTH_OUT_DIR=$$out SYNTH_NETLIST=$$out/$(LEVEL).v \
+	    $(synth_run) > $$out/synth.log 2>&1 || { tail -20 $$out/synth.log; exit 1; }; \
+	  echo "RECIRC_DEPTH=$$depth"; python3 scripts/count_cells.py $$out/$(LEVEL).v; \
+	done
+
+# Floorplan: die, macros, pins, taps, grid and scan flops
+FLOORPLAN_INPUTS = flow/floorplan.py flow/floorplan_$(LEVEL:ipp_%=%).py flow/$(LEVEL)/config.mk \
+  flow/write_views.tcl flow/report_timing.tcl flow/check_stage.tcl \
+  $(filter-out $(foreach stage,place cts route final,flow/$(LEVEL)/$(stage)%),$(wildcard flow/$(LEVEL)/*.tcl))
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	@$(STAMP) $@ --files $(STAMPS)/synth.sha $(FLOORPLAN_INPUTS) --values "$(NUM_CORES)" "$(FLOW_HOME)"
+
+$(BUILD)/floorplan/$(LEVEL).def: $(STAMPS)/floorplan.sha $(NETLIST)
+	python3 flow/floorplan.py $(LEVEL) --netlist $(NETLIST) --lef $(LEFS) --out $(BUILD)/floorplan
+	rm -rf $(BUILD_DIR)/orfs && mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call stage_views,2_floorplan,$(BUILD)/floorplan)
+
+floorplan: $(BUILD)/floorplan/$(LEVEL).def
+
+# Placement, with the scan chain stitched after global placement
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	@$(STAMP) $@ --files $(STAMPS)/floorplan.sha $(wildcard flow/$(LEVEL)/place*.tcl)
+
+$(BUILD)/place/$(LEVEL).def: $(STAMPS)/place.sha $(BUILD)/floorplan/$(LEVEL).def
+	$(ORFS) do-place
+	$(call stage_views,3_place,$(BUILD)/place)
+
+place: $(BUILD)/place/$(LEVEL).def
+
+# Clock tree
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	@$(STAMP) $@ --files $(STAMPS)/place.sha $(wildcard flow/$(LEVEL)/cts*.tcl)
+
+$(BUILD)/cts/$(LEVEL).def: $(STAMPS)/cts.sha $(BUILD)/place/$(LEVEL).def
+	$(ORFS) do-cts
+	$(call stage_views,4_cts,$(BUILD)/cts)
+
+cts: $(BUILD)/cts/$(LEVEL).def
+
+# Routing
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	@$(STAMP) $@ --files $(STAMPS)/cts.sha $(wildcard flow/$(LEVEL)/route*.tcl)
+
+$(BUILD)/route/$(LEVEL).def: $(STAMPS)/route.sha $(BUILD)/cts/$(LEVEL).def
+	$(ORFS) do-route
+	$(call stage_views,5_route,$(BUILD)/route)
+
+route: $(BUILD)/route/$(LEVEL).def
+
+# Final database, GDS and netlist
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+	@$(STAMP) $@ --files $(STAMPS)/route.sha $(wildcard flow/$(LEVEL)/final*.tcl)
+
+$(BUILD)/final/$(LEVEL).def: $(STAMPS)/final.sha $(BUILD)/route/$(LEVEL).def
+	$(ORFS) do-finish $(RESULTS)/6_final.gds
+	$(call stage_views,6_final,$(BUILD)/final)
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/$(LEVEL).gds
+
+final: $(BUILD)/final/$(LEVEL).def
+
+# Abstract for the level above, from the latest stage asked for. Liberty
+# views come later, one corner a session, from constraints without
+# set_driving_cell, once the block is routed.
+ABSTRACT_FROM ?= place
+ABSTRACT_STAGE_place = 3_place
+ABSTRACT_STAGE_cts = 4_cts
+ABSTRACT_STAGE_final = 6_final
+
+$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/$(ABSTRACT_FROM)/$(LEVEL).def
+	mkdir -p $(BUILD)/abstract
+	$(ORFS) ABSTRACT_SOURCE=$(ABSTRACT_STAGE_$(ABSTRACT_FROM)) CORNERS= do-generate_abstract > $(BUILD)/abstract/abstract.log 2>&1 \
+	  || (tail -20 $(BUILD)/abstract/abstract.log; exit 1)
+	cp $(RESULTS)/$(LEVEL).lef $@
+
+abstract: $(BUILD)/abstract/$(LEVEL).lef
+
+# Picture of the latest stage asked for
+IMAGE_FROM ?= place
+image: $(BUILD)/$(IMAGE_FROM)/$(LEVEL).def
+	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/$(IMAGE_FROM)/$(LEVEL).png \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py
+
+# Checks of the placed design against the floorplan and scan targets
+check: $(BUILD)/place/$(LEVEL).def
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_3_place \
+	  VIEW_STAGE=3_place VIEW_OUT=$(BUILD_DIR)/place/$(LEVEL) > $(BUILD)/place/check_stage.log 2>&1 \
+	  || (tail -30 $(BUILD)/place/check_stage.log; exit 1)
+	tail -8 $(BUILD)/place/check_stage.log
+	$(CHECK_FLOORPLAN_$(LEVEL))
+
+CHECK_FLOORPLAN_ipp_slice = python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.json \
+  --start $(BUILD)/floorplan/$(LEVEL).def --placed $(BUILD)/place/$(LEVEL).def \
+  --config flow/$(LEVEL)/config.mk --lef $(LEFS)
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+equiv: $(BUILD)/place/$(LEVEL).def
+	$(call equiv_run,$(LEVEL),$(BUILD_DIR)/place/$(LEVEL).v,$(EQUIV_DIR),$(SOURCES),$(SLOW_LIBS),$(BUILD_DIR)/synth/stages,$(PARAMETERS_$(LEVEL)),$(CLOCKS_$(LEVEL)))
+
+# The continuous-integration part: the slice through placement, its checks and equivalence
+ci:
+	$(MAKE) LEVEL=ipp_slice place check equiv
+
+# Every level from a clean checkout to GDS, then sign-off
+signoff:
+	$(MAKE) LEVEL=ipp_slice final abstract ABSTRACT_FROM=final
+	$(MAKE) LEVEL=ipp_top final
+	signoff run signoff/ipp_slice.toml
+	signoff run signoff/ipp_top.toml
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
