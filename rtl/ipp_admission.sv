@@ -30,11 +30,9 @@ module ipp_admission
   input  logic         bist_hold
 );
 
-  logic       held_next;
-  logic [4:0] recirculation_need;
-  logic [5:0] queue_need;
-  logic       recirculation_room;
-  logic       queue_room;
+  logic       pin_kept;
+  logic       ready_if_accept;
+  logic       ready_if_idle;
   logic       ready_next;
 
   assign accept = dsc_valid & dsc_ready;
@@ -57,19 +55,20 @@ module ipp_admission
     end
   end
 
-  // Count the pin register as held when it still has a descriptor after the edge
-  assign held_next = accept | (pin_valid & ~pin_taken);
+  // Count the pin register as held when it keeps its descriptor past the edge
+  assign pin_kept = pin_valid & ~pin_taken;
 
-  // Keep room for the returning first pass and for a forced write slot
-  assign recirculation_need = 5'(recirculation_used_next) + 5'd2 + 5'(held_next);
-  assign recirculation_room = recirculation_need <= 5'(RECIRC_DEPTH);
+  // Work out the ready rule for both outcomes of the parser's offer. Each keeps
+  // room for the returning first pass, a forced write slot and the held descriptor.
+  // An entry freed at this edge counts only from the next, so that the late
+  // dec_ready stays off this path.
+  assign ready_if_accept = (5'(recirculation_used_next) + 5'd3 <= 5'(RECIRC_DEPTH))
+                         & (6'(queue_used) + 6'd3 <= 6'(QUEUE_DEPTH));
+  assign ready_if_idle = (5'(recirculation_used_next) + 5'd2 + 5'(pin_kept) <= 5'(RECIRC_DEPTH))
+                       & (6'(queue_used) + 6'd1 + 6'(pin_kept) <= 6'(QUEUE_DEPTH));
 
-  // Keep room in the output queue. An entry freed at this edge counts only from the next,
-  // so that the late dec_ready stays off this path.
-  assign queue_need = 6'(queue_used) + 6'(accept) + 6'd1 + 6'(held_next);
-  assign queue_room = queue_need <= 6'(QUEUE_DEPTH);
-
-  assign ready_next = recirculation_room & queue_room & ~write_urgent_next & ~bist_hold;
+  // Let the offer pick the outcome last, so that dsc_valid meets only the final mux
+  assign ready_next = (accept ? ready_if_accept : ready_if_idle) & ~write_urgent_next & ~bist_hold;
 
   // Drive the port registers, cleared around the logic reset
   always_ff @(posedge clk) begin

@@ -32,6 +32,8 @@ module ipp_output_queue
   logic                   head_written;
   decision_t              head;
   logic                   pop;
+  logic [4:0]             used_up;
+  logic [4:0]             used_down;
 
   // Select the head by a one-hot pointer to keep the read mux shallow
   assign head_written = |(written & read_select);
@@ -44,6 +46,10 @@ module ipp_output_queue
       end
     end
   end
+
+  // Count one up and one down ahead, so that the late accept and pop only select
+  assign used_up = used + 5'd1;
+  assign used_down = used - 5'd1;
 
   // Move the head into the output register once written
   assign pop = head_written & (~dec_valid | dec_ready);
@@ -60,7 +66,11 @@ module ipp_output_queue
       if (pop) begin
         read_select <= {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
       end
-      used <= used + 5'(accept) - 5'(pop);
+      case ({accept, pop})
+        2'b10: used <= used_up;
+        2'b01: used <= used_down;
+        default: used <= used;
+      endcase
     end
   end
 

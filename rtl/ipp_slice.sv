@@ -3,7 +3,7 @@
 module ipp_slice
   import ipp_pkg::*;
 #(
-  parameter int RECIRC_DEPTH = 8
+  parameter int RECIRC_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
