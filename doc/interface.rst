@@ -261,9 +261,12 @@ waits one more cycle in the pin register.
 
 Let ``free`` be the number of free recirculation entries after an edge,
 ``queue_free`` the number of free output-queue entries after it, not counting
-an entry that the edge itself freed, and ``held`` 1 if the pin register holds
-a descriptor after that edge, else 0. The edge loads ``dsc_ready`` high
-exactly when all of these hold:
+an entry that the edge itself freed, and ``held`` 1 if ``dsc_ready`` was high
+before that edge or the pin register keeps its descriptor past it, else 0. An
+offer under a granted ready counts as accepted in ``queue_free`` and ``held``,
+whether or not ``dsc_valid`` was high, so that ``dsc_valid`` reaches nothing
+but the pin register. The edge loads ``dsc_ready`` high exactly when all of
+these hold:
 
 - ``free >= 2 + held``,
 - ``queue_free >= 1 + held``,

@@ -23,6 +23,7 @@ module ipp_admission
 
   // Ready rule
   output logic         accept,
+  output logic         allocate,
   input  logic [3:0]   queue_next_index,
   input  logic [4:0]   queue_used,
   input  logic [3:0]   recirculation_used_next,
@@ -31,8 +32,8 @@ module ipp_admission
 );
 
   logic       pin_kept;
-  logic       ready_if_accept;
-  logic       ready_if_idle;
+  logic       held;
+  logic [5:0] queue_taken;
   logic       ready_next;
 
   assign accept = dsc_valid & dsc_ready;
@@ -51,24 +52,33 @@ module ipp_admission
   always_ff @(posedge clk) begin
     if (dsc_ready) begin
       pin_descriptor <= descriptor_t'(dsc_data);
-      pin_queue_index <= queue_next_index;
+      pin_queue_index <= queue_next_index + 4'(allocate);
     end
   end
 
-  // Count the pin register as held when it keeps its descriptor past the edge
-  assign pin_kept = pin_valid & ~pin_taken;
+  // Allocate the queue entry one edge after acceptance, so that dsc_valid
+  // reaches nothing but the pin register
+  always_ff @(posedge clk) begin
+    if (logic_clear) begin
+      allocate <= 1'b0;
+    end else begin
+      allocate <= accept;
+    end
+  end
 
-  // Work out the ready rule for both outcomes of the parser's offer. Each keeps
-  // room for the returning first pass, a forced write slot and the held descriptor.
+  // Count an offer under a granted ready as accepted, whether or not it came.
+  // The rule then needs only registers, and keeps at most one entry in reserve.
+  assign pin_kept = pin_valid & ~pin_taken;
+  assign held = dsc_ready | pin_kept;
+
+  // Keep room for the returning first pass, a forced write slot and the held descriptor.
   // An entry freed at this edge counts only from the next, so that the late
   // dec_ready stays off this path.
-  assign ready_if_accept = (5'(recirculation_used_next) + 5'd3 <= 5'(RECIRC_DEPTH))
-                         & (6'(queue_used) + 6'd3 <= 6'(QUEUE_DEPTH));
-  assign ready_if_idle = (5'(recirculation_used_next) + 5'd2 + 5'(pin_kept) <= 5'(RECIRC_DEPTH))
-                       & (6'(queue_used) + 6'd1 + 6'(pin_kept) <= 6'(QUEUE_DEPTH));
-
-  // Let the offer pick the outcome last, so that dsc_valid meets only the final mux
-  assign ready_next = (accept ? ready_if_accept : ready_if_idle) & ~write_urgent_next & ~bist_hold;
+  assign queue_taken = 6'(queue_used) + 6'(allocate) + 6'(dsc_ready);
+  assign ready_next = (5'(recirculation_used_next) + 5'd2 + 5'(held) <= 5'(RECIRC_DEPTH))
+                    & (queue_taken + 6'd1 + 6'(held) <= 6'(QUEUE_DEPTH))
+                    & ~write_urgent_next
+                    & ~bist_hold;
 
   // Drive the port registers, cleared around the logic reset
   always_ff @(posedge clk) begin

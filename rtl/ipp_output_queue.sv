@@ -8,8 +8,8 @@ module ipp_output_queue
   input  logic        logic_clear,
   input  logic        scan_en,
 
-  // Allocation at acceptance
-  input  logic        accept,
+  // Allocation one edge after acceptance; the count and index lag by that edge
+  input  logic        allocate,
   output logic [3:0]  next_index,
   output logic [4:0]  used,
 
@@ -47,7 +47,7 @@ module ipp_output_queue
     end
   end
 
-  // Count one up and one down ahead, so that the late accept and pop only select
+  // Count one up and one down ahead, so that the late pop only selects
   assign used_up = used + 5'd1;
   assign used_down = used - 5'd1;
 
@@ -60,13 +60,13 @@ module ipp_output_queue
       read_select <= QUEUE_DEPTH'(1);
       used <= '0;
     end else begin
-      if (accept) begin
+      if (allocate) begin
         next_index <= next_index + 4'd1;
       end
       if (pop) begin
         read_select <= {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
       end
-      case ({accept, pop})
+      case ({allocate, pop})
         2'b10: used <= used_up;
         2'b01: used <= used_down;
         default: used <= used;
@@ -130,7 +130,7 @@ module ipp_output_queue
   always_ff @(posedge clk) begin
     if (!logic_clear) begin
       assert (used <= 5'(QUEUE_DEPTH));
-      assert (!(accept && (used == 5'(QUEUE_DEPTH))));
+      assert (!(allocate && (used == 5'(QUEUE_DEPTH))));
       assert (!(finish && written[finish_index]));
     end
   end

@@ -58,6 +58,7 @@ module ipp_slice
   logic [3:0]     pin_queue_index;
   logic           pin_taken;
   logic           accept;
+  logic           allocate;
   logic [3:0]     queue_next_index;
   logic [4:0]     queue_used;
   logic           queue_empty;
@@ -157,6 +158,7 @@ module ipp_slice
     .pin_queue_index(pin_queue_index),
     .pin_taken(pin_taken),
     .accept(accept),
+    .allocate(allocate),
     .queue_next_index(queue_next_index),
     .queue_used(queue_used),
     .recirculation_used_next(recirculation_used_next),
@@ -376,7 +378,7 @@ module ipp_slice
     .port_clear(port_clear),
     .logic_clear(logic_clear),
     .scan_en(scan_en),
-    .accept(accept),
+    .allocate(allocate),
     .next_index(queue_next_index),
     .used(queue_used),
     .finish(finish),
