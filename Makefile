@@ -1,7 +1,7 @@
 # Mousebird-IPP build
 
 LEVEL ?= ipp_slice
-RECIRC_DEPTH ?= 8
+RECIRC_DEPTH ?=
 NUM_CORES ?= 8
 SYNTH_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -21,7 +21,8 @@ STAMP = python3 scripts/stamp.py
 # Sources and the constraints that synthesis and layout share
 SOURCES = $(shell python3 scripts/design_files.py $(LEVEL))
 FLOW_SDC ?= $(firstword $(wildcard constraints/$(LEVEL)/flow.sdc) constraints/$(LEVEL)/func.sdc)
-PARAMETERS_ipp_slice = RECIRC_DEPTH=$(RECIRC_DEPTH)
+# The RTL's own default holds unless RECIRC_DEPTH is given
+PARAMETERS_ipp_slice = $(if $(RECIRC_DEPTH),RECIRC_DEPTH=$(RECIRC_DEPTH))
 BLACKBOXES_ipp_top = ipp_slice
 CLOCKS_ipp_slice = clk
 CLOCKS_ipp_top = clk pclk tck
@@ -94,13 +95,20 @@ cell-counts: FORCE
 
 # Floorplan: die, macros, pins, taps, grid and scan flops
 FLOORPLAN_INPUTS = flow/floorplan.py flow/floorplan_$(LEVEL:ipp_%=%).py flow/$(LEVEL)/config.mk \
-  flow/write_views.tcl flow/report_timing.tcl flow/check_stage.tcl \
-  $(filter-out $(foreach stage,place cts route final,flow/$(LEVEL)/$(stage)%),$(wildcard flow/$(LEVEL)/*.tcl))
+  flow/write_views.tcl flow/report_timing.tcl flow/check_stage.tcl $(BLOCK_VIEWS_$(LEVEL)) \
+  $(filter-out $(foreach stage,place cts route final report write,flow/$(LEVEL)/$(stage)%),$(wildcard flow/$(LEVEL)/*.tcl))
 
-$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+# The top places the slice by its abstract
+BLOCK_VIEWS_ipp_top = build/ipp_slice/abstract/ipp_slice.lef
+ifeq ($(LEVEL),ipp_top)
+build/ipp_slice/abstract/ipp_slice.lef: FORCE
+	$(MAKE) LEVEL=ipp_slice abstract
+endif
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha $(BLOCK_VIEWS_$(LEVEL)) FORCE
 	@$(STAMP) $@ --files $(STAMPS)/synth.sha $(FLOORPLAN_INPUTS) --values "$(NUM_CORES)" "$(FLOW_HOME)"
 
-$(BUILD)/floorplan/$(LEVEL).def: $(STAMPS)/floorplan.sha $(NETLIST)
+$(BUILD)/floorplan/$(LEVEL).def: $(STAMPS)/floorplan.sha $(NETLIST) $(BLOCK_VIEWS_$(LEVEL))
 	python3 flow/floorplan.py $(LEVEL) --netlist $(NETLIST) --lef $(LEFS) --out $(BUILD)/floorplan
 	rm -rf $(BUILD_DIR)/orfs && mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -117,6 +125,12 @@ $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 $(BUILD)/place/$(LEVEL).def: $(STAMPS)/place.sha $(BUILD)/floorplan/$(LEVEL).def
 	$(ORFS) do-place
 	$(call stage_views,3_place,$(BUILD)/place)
+	$(PLACE_REPORTS_$(LEVEL))
+
+# The top's port paths, drop estimate and stage DEFs after placement
+PLACE_REPORTS_ipp_top = for script in write_defs report_ports report_drop; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ipp_top/$$script.tcl RUN_LOG_NAME_STEM=$$script > $(BUILD)/place/$$script.log 2>&1 \
+	    || { tail -20 $(BUILD)/place/$$script.log; exit 1; }; done
 
 place: $(BUILD)/place/$(LEVEL).def
 

@@ -12,9 +12,11 @@ def main():
         if candidate.is_file():
             design = json.loads(candidate.read_text())
             if design.get("top") == level:
-                # Leave out the simulation models of macros, which synthesis takes from Liberty
+                # Leave out the simulation models of macros, which synthesis takes from Liberty.
+                # A hardened block's RTL stays, since synthesis reads it as a black box.
                 macros = set(design.get("macros") or [])
-                files = [name for name in design["files"] if Path(name).stem not in macros]
+                files = [name for name in design["files"]
+                         if Path(name).stem not in macros or name.startswith("rtl/")]
                 print(" ".join(files))
                 return
     sources = sorted(Path("rtl").glob("*.sv"))
