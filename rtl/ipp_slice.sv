@@ -52,6 +52,7 @@ module ipp_slice
 
   logic           port_clear;
   logic           logic_clear;
+  logic           bist_stop;
 
   logic           pin_valid;
   descriptor_t    pin_descriptor;
@@ -163,7 +164,7 @@ module ipp_slice
     .queue_used(queue_used),
     .recirculation_used_next(recirculation_used_next),
     .write_urgent_next(write_urgent_next),
-    .bist_hold(bist_hold)
+    .bist_hold(bist_stop)
   );
 
   // Table writes
@@ -202,7 +203,7 @@ module ipp_slice
     .write_urgent(write_urgent),
     .write_table(write_table),
     .write_address(write_address),
-    .bist_hold(bist_hold),
+    .bist_hold(bist_stop),
     .pin_taken(pin_taken),
     .recirculation_taken(recirculation_taken),
     .write_issue(write_issue),
@@ -390,6 +391,15 @@ module ipp_slice
     .empty(queue_empty)
   );
 
+  // Register the MBIST stop request at the pin, since it comes over the spine
+  always_ff @(posedge clk) begin
+    if (logic_clear) begin
+      bist_stop <= 1'b0;
+    end else begin
+      bist_stop <= bist_hold;
+    end
+  end
+
   // Report quiet once ready is low and every stage has drained
   assign idle = ~dsc_ready & ~pin_valid & ~tag1.valid & ~port_vlan_busy & ~tag4.valid & ~domain_busy & ~tag7.valid & ~gateway_busy & ~tag9.valid & ~recirculation_valid & queue_empty;
 
@@ -397,7 +407,7 @@ module ipp_slice
     if (logic_clear) begin
       bist_quiet <= 1'b0;
     end else begin
-      bist_quiet <= bist_hold & idle;
+      bist_quiet <= bist_stop & idle;
     end
   end
 
