@@ -114,9 +114,19 @@ module ipp_recirculation_buffer
     head <= head_next;
   end
 
+  // Arm the checks at the first reset, so that a random start state is not judged.
+  // Only the assertions read this register, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (logic_clear) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Expect the ready rule to keep the buffer within its depth
   always_ff @(posedge clk) begin
-    if (!logic_clear) begin
+    if (checks_armed && !logic_clear) begin
       assert (used <= 4'(RECIRC_DEPTH));
       assert (!(insert && (used_next > 4'(RECIRC_DEPTH))));
       assert (!(taken && !head_valid));

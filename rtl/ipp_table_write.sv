@@ -120,9 +120,19 @@ module ipp_table_write
     end
   end
 
+  // Arm the checks at the first reset, so that a random start state is not judged.
+  // Only the assertions read this register, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (logic_clear) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Expect one write at a time
   always_ff @(posedge clk) begin
-    if (!logic_clear) begin
+    if (checks_armed && !logic_clear) begin
       assert (!(tw_valid && pending));
     end
   end
