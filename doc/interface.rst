@@ -271,7 +271,8 @@ these hold:
 - ``free >= 2 + held``,
 - ``queue_free >= 1 + held``,
 - no table write becomes urgent at that edge or is urgent,
-- MBIST has not asked the slice to stop (``bist_hold`` low),
+- MBIST has not asked the slice to stop (``bist_hold`` sampled low at the
+  previous edge, since the slice registers it at its pin),
 - the slice is not in reset (see Resets).
 
 The output queue has 16 entries and is allocated when a descriptor is
