@@ -1,0 +1,17 @@
+# ipp_top clock crossings
+
+# Bound each crossing to one core period and leave hold to the synchronizers,
+# so that held data settles before its synchronized request is seen.
+# Core and TAP clocks are unrelated in every mode.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# Core and APB clocks are unrelated too, except in shift, where the tester gives both in phase.
+if {$mode ne "shift"} {
+  set_max_delay -ignore_clock_latency 909 -from [get_clocks pclk] -to [get_clocks clk]
+  set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+}
