@@ -204,8 +204,9 @@ Recirculation buffer
 
 Routed first passes wait in the recirculation buffer for their second pass,
 oldest first. Its depth is the parameter ``RECIRC_DEPTH``, allowed from 4 to
-12, and it is the main area lever of the slice. The planned value is 8. The
-value is fixed after trial synthesis.
+12, and it is the main area lever of the slice. It is set to 12. The first
+full-size synthesis gave 9,837, 10,270 and 10,600 cells at depths 4, 8 and 12,
+all far below the planned 24,000, and 12 comes nearest.
 
 The depth does not set the rate. At 80 bytes first passes return at 0.455 a
 cycle while the parser leaves 0.545 of the slots free, so the buffer stays near
@@ -533,7 +534,8 @@ Chains are stitched by placement after the first global placement. The slices
 are identical, so their chains are equal, and the top's flops of each domain
 are split evenly across the eight chains. Chains then differ by at most two
 flops, against the block implementation specification's limit of 2% (about
-108 flops at 5,400 a chain). No test points are planned. Any that test
+94 flops at about 4,700 a chain: 4,266 in the slice and an eighth of the
+top's 3,470 flops less the TAP's). No test points are planned. Any that test
 coverage needs later must fit within the slice's utilization.
 
 Clock gates are the kit's ICG cells behind a wrapper, with the test enable on
@@ -583,12 +585,14 @@ close at the SS and FF corners.
 Slice floorplan
 ---------------
 
-The slice is about 125 x 112 um at 56% utilization. The eight macros cover
+The slice is 111.7 x 101.3 um at 56% utilization. The eight macros cover
 4 x (8.36 x 42.0) + 3 x (16.72 x 42.0) + 16.72 x 21.6 = 1,404 + 2,107 + 361 =
-3,872 um2. The core is sized from the synthesized cell area so that cells and
-macros fill 56% of it, with the aspect kept near 125:112. At 125 x 112 um
-(14,000 um2), 56% is 7,840 um2, which leaves 3,968 um2 for about 24,000 cells,
-0.165 um2 a cell on average.
+3,872 um2. The core is sized from the synthesized cell area so that cells,
+taps and macros fill 56% of it. With scan flops in, the cells take 2,115 um2
+and the taps about 24 um2, so the core needs (2,115 + 24 + 3,872) / 0.56 =
+10,734 um2, which is 109.5 x 98.0 um. The width is set by the macro band.
+The plan's 125 x 112 um assumed 24,000 cells, and the RTL needs less than
+half of that.
 
 In the slice's own frame (R0) the north edge is the outer edge, which faces the
 die edge, and the south edge faces the spine. The slice routes on M1 to M6,
@@ -612,10 +616,10 @@ pins are on one side edge of the macro, on M4, so the west macro of a pair is
 placed MY and the east one R0, and both pin edges face the channel between
 them. The pairs run west to east in pipeline order: ways 0 and 1, ways 2 and
 3, the bridge-domain halves, then the interface and the gateway MAC. The pairs
-take 100.3 um of the 125 um edge, which leaves about 25 um for the four pin
-channels and the gaps between pairs. The macros are 42 um tall (21.6 um for
+take 100.3 um of the 109.5 um core edge. The four pin channels, shared out
+by pin count, are 1.6, 1.6, 3.0 and 3.0 um wide. The macros are 42 um tall (21.6 um for
 the gateway MAC), so the band is about 45 um deep with its halo, which
-leaves about 65 um for the logic band above it.
+leaves about 53 um for the logic band above it.
 
 The pipeline logic lies in the logic band. Descriptors enter at its west end
 and decisions leave at its east end, and each stage sits above the macros it
@@ -643,19 +647,20 @@ both ends.
      clk  rst_n  tw_*  bist_*  evt_*  scan_in  scan_out  scan_en  test_mode
 
      W0 to W3 port-VLAN ways, BD bridge domain, IF interface, GW gateway MAC,
-     ':' shared pin channel. About 125 um wide and 112 um high, not to scale.
+     ':' shared pin channel. 111.7 um wide and 101.3 um high, not to scale.
 
 Top floorplan
 -------------
 
-The top is about 557 x 270 um, close to the 2:1 outline that the block
-implementation specification asks for. Its size follows from the slices and
-the regions between them:
+The top is 503.1 x 248.7 um, an outline of 2.02:1. Its size follows from the
+slices and the regions between them, and the floorplan generator derives it
+from the slice's abstract:
 
-- width: 12 (west margin) + 4 x 125 (slices) + 3 x 10 (channels) + 15 (east
-  margin) = 557 um,
-- height: 18 (north strip) + 112 + 10 (spine) + 112 + 18 (south strip) =
-  270 um.
+- width: 12.0 (west margin) + 4 x 111.7 (slices) + 3 x 9.8 (channels) + 15.1
+  (east margin) = 503.1 um,
+- height: 18.0 (south strip) + 101.3 + 10.0 (spine) + 101.3 + 18.2 (north
+  strip) = 248.7 um, with the core inset of 1.08 um on each side included in
+  the strips.
 
 ``u_slice0`` to ``u_slice3`` form the north row and ``u_slice4`` to
 ``u_slice7`` the south row, west to east. North-row slices are placed R0 and
@@ -720,7 +725,7 @@ channel between slices, the spine included, stays at 10 um or less.
 
     The gaps between slices are the 10 um channels. The clock enters at the
     south centre and rises in the middle channel ('^') to the spine. About
-    557 um wide and 270 um high, not to scale.
+    503 um wide and 249 um high, not to scale.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -817,21 +822,24 @@ Cells, area and test time
    * - Item
      - Figure
    * - cells, slice
-     - 24,000 (estimate), ceiling 48,000
+     - 10,600 at synthesis, 10,004 placed before repair (planned 24,000;
+       ceiling 48,000)
    * - cells, top's own
-     - 15,000 (estimate), ceiling 30,000
+     - 11,807 at synthesis, 14,317 placed with port buffers (planned 15,000;
+       ceiling 30,000)
    * - cells, whole block
-     - 8 x 24,000 + 15,000 = 207,000 (estimate)
+     - about 8 x 10,600 + 14,300 = 99,100 (planned 207,000)
    * - macro area
      - 3,872 um2 a slice, 30,976 um2 in all
    * - SLVT cells
      - at most 28% of cells
    * - chain length
-     - about 5,400 flops, within 2% of each other
+     - about 4,700 flops, within 2% of each other
    * - scan load at 200 MHz
-     - 5,400 x 5 ns = 27 us
+     - 4,700 x 5 ns = 23.5 us
    * - MBIST
      - 3,584 operation cycles at 1.1 GHz = 3.3 us
 
-The cell ceilings in the sign-off limits are twice each level's estimate. The
-counts of the first full-size synthesis will replace the estimates.
+The cell ceilings in the sign-off limits are twice each level's planned size.
+The first full-size synthesis replaced the plan's estimates above; the
+records under runs give the runs.

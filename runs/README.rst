@@ -1,0 +1,64 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS in the
+functional mode; "ideal" means before the clock tree. Records of the runs are
+in the files named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - slice-depth, depths 4/8/12
+     - ipp_slice
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,837 / 10,270 / 10,600 cells
+   * - slice-placement, run 1
+     - ipp_slice
+     - detailed placement
+     - -21.2 ideal
+     - -24.4
+     - not judged
+     - not run
+     - not run
+     - 56.5% placed
+   * - slice-placement, run 2
+     - ipp_slice
+     - detailed placement
+     - -30.6 ideal
+     - -194.3
+     - not judged
+     - not run
+     - not run
+     - 56.5% placed
+   * - slice-placement, run 3
+     - ipp_slice
+     - detailed placement
+     - +10.3 ideal
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 5,989 um2, 56%
+   * - top-placement
+     - ipp_top
+     - detailed placement
+     - +142.4 ideal, top only
+     - 0
+     - -2.8 ideal
+     - 27 to 116 (trial)
+     - not run
+     - 503.1 x 248.7 um die
