@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 all: place
 
 include tools/tools.mk
+include checks.mk
 
 BUILD = build/$(LEVEL)
 BUILD_DIR = $(CURDIR)/$(BUILD)
@@ -204,9 +205,17 @@ EQUIV_DIR = $(realpath $(BUILD))/equiv
 equiv: $(BUILD)/place/$(LEVEL).def
 	$(call equiv_run,$(LEVEL),$(BUILD_DIR)/place/$(LEVEL).v,$(EQUIV_DIR),$(SOURCES),$(SLOW_LIBS),$(BUILD_DIR)/synth/stages,$(PARAMETERS_$(LEVEL)),$(CLOCKS_$(LEVEL)))
 
-# The continuous-integration part: the slice through placement, its checks and equivalence
+# The continuous-integration part: the benches and mutants at both levels, the
+# slice through placement with its checks and equivalence, and the early
+# sign-off of each level (the slice placed, the top synthesized)
+SIGNOFF_CI = build/signoff-ci
 ci:
+	signoff run signoff/ipp_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ipp_slice
+	signoff run signoff/ipp_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ipp_top
 	$(MAKE) LEVEL=ipp_slice place check equiv
+	signoff run signoff/ipp_slice.toml --early build/ipp_slice/place/ipp_slice.def --out $(SIGNOFF_CI)/ipp_slice.early
+	$(MAKE) LEVEL=ipp_top synth
+	signoff run signoff/ipp_top.toml --early build/ipp_top/synth/ipp_top.v --out $(SIGNOFF_CI)/ipp_top.early
 
 # Every level from a clean checkout to GDS, then sign-off
 signoff:

@@ -1,0 +1,41 @@
+# Project checks of the targets that sign-off does not measure
+
+.PHONY: checks checks-cases
+
+# Latest built stage of a level, as a path without its extension
+CHECK_STAGES = final route cts place floorplan
+latest_stage = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard build/$(1)/$(stage)/$(1).def),build/$(1)/$(stage)/$(1))))
+CHECK_SLICE = $(call latest_stage,ipp_slice)
+CHECK_TOP = $(call latest_stage,ipp_top)
+
+# The slice outline that the top's flow reads
+CHECK_SLICE_LEF = $(firstword $(wildcard build/ipp_slice/final/ipp_slice.lef) build/ipp_slice/abstract/ipp_slice.lef)
+
+# Run one check and go on after a failure
+check_run = echo "checks: $(1)"; $(1) || status=1;
+
+checks:
+	@status=0; \
+	echo "checks: ipp_slice at $(or $(CHECK_SLICE),no built stage), ipp_top at $(or $(CHECK_TOP),no built stage)"; \
+	$(call check_run,python3 scripts/count_cells.py $(CHECK_SLICE).def --slvt-limit 28) \
+	$(call check_run,python3 scripts/count_cells.py $(CHECK_TOP).def --slvt-limit 28 --block ipp_slice=$(CHECK_SLICE).def) \
+	$(call check_run,python3 scripts/check_floorplan.py --floorplan build/ipp_slice/floorplan/floorplan.json \
+	  --start build/ipp_slice/floorplan/ipp_slice.def --placed build/ipp_slice/place/ipp_slice.def \
+	  --config flow/ipp_slice/config.mk --lef $(LEFS)) \
+	$(call check_run,python3 scripts/check_channels.py $(CHECK_TOP).def --lef $(CHECK_SLICE_LEF)) \
+	$(call check_run,python3 scripts/check_chains.py $(CHECK_SLICE).v --chains 1) \
+	$(call check_run,python3 scripts/check_chains.py $(CHECK_TOP).v --chains 8 --block ipp_slice=$(CHECK_SLICE).v) \
+	if [ $$status -ne 0 ]; then echo "checks: FAIL"; exit 1; fi; \
+	echo "checks: PASS"
+
+# Each bad case must fail on its figure (status 1), not on reading its input
+CHECK_CASES = tests/cases/checks
+check_case = echo "checks: $(1)"; $(1); test $$? -eq 1 || { echo "checks: the case above did not fail on its figure"; status=1; };
+
+checks-cases:
+	@status=0; \
+	$(call check_case,python3 scripts/count_cells.py $(CHECK_CASES)/slvt_over.v --slvt-limit 28) \
+	$(call check_case,python3 scripts/check_channels.py $(CHECK_CASES)/channels_wide.def --lef $(CHECK_CASES)/channels_block.lef) \
+	$(call check_case,python3 scripts/check_chains.py $(CHECK_CASES)/chains_unbalanced.v --chains 2 \
+	  --block mini_slice=$(CHECK_CASES)/chains_block.v) \
+	exit $$status
