@@ -10,10 +10,16 @@ R10 come from the first review. Rows R11 to R16 come from a second reading of
 the corrected plan. Each of them held for the plan as written and is fixed in
 the interface document.
 
-The runs in the last column are written with the testbenches and project
-simulations, and their final names may differ. A row is closed only when its
-run passes on the RTL and on the final netlist. The table names the covering
-run and does not record its result.
+The last column names the covering run. The slice bench's runs are
+``workload``, ``bridged64``, ``latency``, ``backpressure`` (the ``dec_ready``
+patterns), ``order``, ``tablewrite``, ``reset`` and ``parity``. The top bench
+has the same runs but ``parity``, and adds ``resets`` (APB and TAP resets),
+``mbist`` (MBIST in traffic, then the tables reloaded one by one to reach each
+parity error), ``registers`` and two ``mbist_fault`` runs. The project
+simulations ``recirc_depth`` and ``tck_stopped`` are in ``tests/sim``. Every
+bench run passes on the RTL (``signoff run ... --only bench``, both levels);
+the runs on the final netlist have not been made yet, so no row is closed on
+the netlist.
 
 .. list-table::
    :header-rows: 1
