@@ -94,9 +94,19 @@ module ipp_admission
     evt_backpressure <= dsc_valid & ~dsc_ready;
   end
 
+  // Arm the checks at the first reset, so that a random start state is not judged.
+  // Only the assertions read this register, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (logic_clear) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Expect the pin register to move on whenever ready was granted
   always_ff @(posedge clk) begin
-    if (!logic_clear) begin
+    if (checks_armed && !logic_clear) begin
       assert (!(dsc_ready && pin_valid && !pin_taken));
     end
   end

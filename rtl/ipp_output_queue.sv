@@ -126,9 +126,19 @@ module ipp_output_queue
 
   assign empty = (used == 5'd0) & ~dec_valid;
 
+  // Arm the checks at the first reset, so that a random start state is not judged.
+  // Only the assertions read this register, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (logic_clear) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Expect the ready rule to keep the queue within its depth
   always_ff @(posedge clk) begin
-    if (!logic_clear) begin
+    if (checks_armed && !logic_clear) begin
       assert (used <= 5'(QUEUE_DEPTH));
       assert (!(allocate && (used == 5'(QUEUE_DEPTH))));
       assert (!(finish && written[finish_index]));

@@ -37,6 +37,9 @@ module ipp_tap (
 
   logic [3:0]  state;
   logic [3:0]  state_next;
+  logic [3:0]  state_follow;
+  logic [3:0]  tms_history;
+  logic        reset_forced;
   logic [3:0]  instruction;
   logic [3:0]  instruction_shift;
   logic [80:0] data_shift;
@@ -48,25 +51,35 @@ module ipp_tap (
   // Follow the 1149.1 state diagram
   always_comb begin
     case (state)
-      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE: state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
-      SELECT_DR: state_next = tms ? SELECT_IR : CAPTURE_DR;
-      CAPTURE_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
-      SHIFT_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
-      EXIT1_DR: state_next = tms ? UPDATE_DR : PAUSE_DR;
-      PAUSE_DR: state_next = tms ? EXIT2_DR : PAUSE_DR;
-      EXIT2_DR: state_next = tms ? UPDATE_DR : SHIFT_DR;
-      UPDATE_DR: state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
-      SELECT_IR: state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
-      SHIFT_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
-      EXIT1_IR: state_next = tms ? UPDATE_IR : PAUSE_IR;
-      PAUSE_IR: state_next = tms ? EXIT2_IR : PAUSE_IR;
-      EXIT2_IR: state_next = tms ? UPDATE_IR : SHIFT_IR;
-      UPDATE_IR: state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
-      default: state_next = TEST_LOGIC_RESET;
+      TEST_LOGIC_RESET: state_follow = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: state_follow = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: state_follow = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: state_follow = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: state_follow = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: state_follow = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: state_follow = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: state_follow = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: state_follow = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: state_follow = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: state_follow = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: state_follow = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: state_follow = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: state_follow = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: state_follow = tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR: state_follow = tms ? SELECT_DR : RUN_TEST_IDLE;
+      default: state_follow = TEST_LOGIC_RESET;
     endcase
   end
+
+  // Force Test-Logic-Reset on the fifth TMS high in a row. The state diagram
+  // gets there anyway; the history makes it so from an unknown state too,
+  // since the TAP has no reset pin.
+  always_ff @(posedge tck) begin
+    tms_history <= {tms_history[2:0], tms};
+  end
+
+  assign reset_forced = tms & (&tms_history);
+  assign state_next = reset_forced ? TEST_LOGIC_RESET : state_follow;
 
   always_ff @(posedge tck) begin
     state <= state_next;
