@@ -57,7 +57,8 @@
       "+test=order",
       "+test=tablewrite",
       "+test=reset",
-      "+test=parity"
+      "+test=parity",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,6 +15,7 @@ OP_WRITE = 0x1
 OP_PLANT = 0x2
 OP_PHASE = 0x3
 OP_TRIGGERED_WRITE = 0x4
+OP_TEST_MODE = 0x5
 OP_END = 0xF
 
 NO_GROUP = 0xFF
@@ -459,6 +460,86 @@ def top_parity_scenario(design):
     return program + [program_word(OP_END)], end_stream(stream)
 
 
+def test_mode_tables(word):
+    """Tables as a slice in test mode reads them: every macro returns the last word written."""
+    tables = m.Tables()
+    for table in range(8):
+        width = m.width_of(table)
+        tables.words[table] = [m.with_parity(word & ((1 << width) - 1), width)] * m.DEPTH[table]
+    tables.holding = word
+    return tables
+
+
+def test_mode_word(rng):
+    """A word that reads as a valid entry in every table, with a routable gateway and interface."""
+    low = rng.randrange(1 << 31) | (1 << 30) | (1 << 29)
+    low &= ~(1 << 20)
+    vni = m.field(low, 30, 7)
+    return low | (rng.randrange(128) << 32) | (vni << 39) | (rng.randrange(2) << 63)
+
+
+def test_mode_scenario(design):
+    """Table writes in test mode, which must not reach the macros, and lookups that read the written word."""
+    rng = design.rng
+    base = design.tables
+    program = []
+    stream = []
+
+    # Entries in use that the test-mode writes aim at, one for each macro
+    targets = [(0, design.index_a), (1, design.index_b), (2, design.index_b), (3, design.index_c),
+               (m.BD_LOWER, design.bd["b1"]), (m.INTERFACE, design.interface["i1"]),
+               (m.GATEWAY, design.gateway["g1"])]
+    checks = ["b1", "d2", "d4", "b2", "r1:route", "b1", "r1:route", "r2:route"]
+    baseline = pad_to_eight([design.descriptor(kind) for kind in checks]
+                            + [design.descriptor(rng.choice(MIXED_KINDS)) for _ in range(8)],
+                            lambda: design.descriptor("b1"))
+
+    def phase(number, tables, descriptors):
+        program.append(program_word(OP_PHASE, number))
+        for descriptor in descriptors:
+            decision, passes = m.decide(tables, descriptor)
+            stream.append(stream_word(descriptor, decision, decision, decision, outcome_meta(number, passes, passes)))
+
+    def write_all(word):
+        program.append(program_word(OP_WRITE, 0, m.BD_UPPER, rng.randrange(256), word))
+        for table, address in targets:
+            program.append(program_word(OP_WRITE, 0, table, address, word))
+
+    def key_descriptors(word, kinds):
+        port, vlan = m.field(word, 29, 22), m.field(word, 21, 10)
+        mac = (m.field(word, 29, 0) << 18) | m.field(word, 62, 45)
+        other = lambda: rng.randrange(1 << 48)
+        made = {"route": lambda: m.make_descriptor(port, vlan, mac, other(), rng.randrange(16)),
+                "bridge": lambda: m.make_descriptor(port, vlan, other(), other(), rng.randrange(16)),
+                "self": lambda: m.make_descriptor(port, vlan, other(), mac, rng.randrange(16)),
+                "miss": lambda: m.make_descriptor(port ^ 0x01, vlan, mac, other(), rng.randrange(16))}
+        return [made[kind]() for kind in kinds]
+
+    # Lookups on the base tables, then in test mode with a word and its complement
+    first = test_mode_word(rng)
+    second = first ^ 0x3FFF_FFFF_3FFF_FFFF
+    phase(0, base, baseline)
+    program.append(program_word(OP_TEST_MODE, 0, 0, 0, 1))
+    write_all(first)
+    phase(1, test_mode_tables(first), key_descriptors(first, ["route", "bridge", "self", "miss"] * 2))
+    write_all(second)
+    phase(2, test_mode_tables(second), key_descriptors(second, ["bridge", "miss", "route", "self"] * 2))
+    program.append(program_word(OP_TEST_MODE, 0, 0, 0, 0))
+    phase(3, base, baseline)
+
+    # Every test-mode outcome is the one intended, and every aimed-at entry shows in the baseline
+    expected = [(m.ROUTE, 0), (m.BRIDGE, 0), (m.DROP, m.SOURCE_IS_GATEWAY), (m.DROP, m.NO_MATCH)]
+    assert actions_of(test_mode_tables(first), key_descriptors(first, ["route", "bridge", "self", "miss"])) \
+        == set(expected)
+    assert actions_of(test_mode_tables(second), key_descriptors(second, ["bridge", "route", "self", "miss"])) \
+        == {(m.BRIDGE, 0), (m.DROP, m.NO_MATCH)}
+    for table, address in targets:
+        changed = base.copy()
+        changed.write(table, address, first)
+        assert any(m.decide(changed, d) != m.decide(base, d) for d in baseline), (table, address)
+    return program + [program_word(OP_END)], end_stream(stream)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
     parser.add_argument("--out", default="tests/cases")
@@ -484,6 +565,9 @@ def main():
     program, lines = top_parity_scenario(design)
     write_file(out / "parity_top.tw.hex", program, "reload after MBIST, table by table in pipeline order")
     write_file(out / "parity_top.dsc.hex", lines, "outcomes of each reload phase")
+    program, lines = test_mode_scenario(design)
+    write_file(out / "test_mode.tw.hex", program, "table writes in test mode, between lookups on the base tables")
+    write_file(out / "test_mode.dsc.hex", lines, "outcomes before, in and after test mode")
 
 
 if __name__ == "__main__":
