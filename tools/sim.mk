@@ -1,0 +1,144 @@
+# Project simulations on the four-state simulator
+#
+# The sign-off benches run in Verilator. The runs here use the simulator of
+# tools.mk (SIM_EXE) for what needs four states, netlists or a random
+# two-state start. Each run writes a log under SIM_BUILD and passes only on
+# its own verdict line.
+
+SIM_BUILD ?= build/sim
+SIM_SEEDS ?= 1 2 3 4
+
+SIM_RTL = rtl/ipp_pkg.sv $(filter-out rtl/ipp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MACROS = $(sort $(wildcard sim/macros/*.v))
+SIM_RTL_CELLS = $(sort $(wildcard sim/cells/*.v))
+SIM_CELLS = $(SIM_BUILD)/cells/asap7_cells.v
+SIM_BAD_CELLS = $(SIM_BUILD)/cells/asap7_cells_bad_dff.v
+SIM_NETLIST_OPTIONS = --timescale 1ns/1ps -nospecify
+TAP_START = tests/sim/netlist/ipp_tap_start.sv
+
+# Netlists: the final one of each level once it exists, else the synthesized one
+SLICE_SYNTH = build/ipp_slice/synth/ipp_slice.v
+TOP_SYNTH = build/ipp_top/synth/ipp_top.v
+SLICE_FINAL = build/ipp_slice/final/ipp_slice.v
+TOP_FINAL = build/ipp_top/final/ipp_top.v
+SLICE_NETLIST ?= $(firstword $(wildcard $(SLICE_FINAL)) $(SLICE_SYNTH))
+TOP_NETLIST ?= $(firstword $(wildcard $(TOP_FINAL)) $(TOP_SYNTH))
+
+# Run the simulator with $(1) into log $(2); pass when it exits 0 and the
+# log's last PASS or FAIL line is $(3)
+define sim_judge
+	@mkdir -p $(dir $(2))
+	@echo "sim: $(2)"
+	@$(SIM_EXE) sim $(1) > $(2) 2>&1; status=$$?; \
+	  verdict=$$(grep -E '(PASS|FAIL)' $(2) | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "$(3)" ]; then echo "  pass: $$verdict"; \
+	  else echo "  FAIL: exit $$status, $${verdict:-no verdict}"; exit 1; fi
+endef
+
+# The same, for a bad input that the check must refuse
+define sim_refuse
+	@mkdir -p $(dir $(2))
+	@echo "sim: $(2) (must fail)"
+	@$(SIM_EXE) sim $(1) > $(2) 2>&1; status=$$?; \
+	  verdict=$$(grep -E '(PASS|FAIL)' $(2) | tail -1); \
+	  if [ $$status -ne 0 ] && echo "$$verdict" | grep -q FAIL; then echo "  refused as it must be: $$verdict"; \
+	  else echo "  FAIL: the check took the bad input (exit $$status, $${verdict:-no verdict})"; exit 1; fi
+endef
+
+.PHONY: sim-all sim-cells sim-x-reset sim-x-reset-rtl sim-x-reset-synth sim-x-reset-netlist sim-x-reset-bad \
+  sim-scan sim-scan-slice sim-scan-slice-broken sim-scan-top sim-mbist-netlist \
+  sim-tck-stopped sim-tck-stopped-assertions
+
+sim-all: sim-x-reset sim-scan sim-mbist-netlist sim-tck-stopped
+
+# Kit cell models in every threshold flavour
+$(SIM_CELLS) $(SIM_BAD_CELLS) &:
+	scripts/sim_cells.sh $(SIM_BUILD)/cells
+
+sim-cells: $(SIM_CELLS)
+
+# Control outputs known after the core, APB and TAP resets, from unknown
+# flops everywhere, the TAP's included
+X_RESET_TB = tests/sim/x_reset/ipp_x_reset_tb.sv
+
+sim-x-reset: sim-x-reset-rtl sim-x-reset-synth sim-x-reset-bad sim-x-reset-netlist
+
+sim-x-reset-rtl:
+	$(call sim_judge,--timescale 1ns/1ps $(SIM_RTL) $(SIM_MACROS) $(SIM_RTL_CELLS) $(X_RESET_TB) \
+	  --top ipp_x_reset_tb,$(SIM_BUILD)/x_reset/rtl.log,X_RESET PASS)
+
+sim-x-reset-synth: $(SIM_CELLS)
+	$(call sim_judge,$(SIM_NETLIST_OPTIONS) $(SIM_CELLS) $(SIM_MACROS) $(SLICE_SYNTH) $(TOP_SYNTH) \
+	  $(X_RESET_TB) --top ipp_x_reset_tb,$(SIM_BUILD)/x_reset/synth.log,X_RESET PASS)
+
+# The synthesized netlists pass, so a failure here comes from the bad flop model
+sim-x-reset-bad: $(SIM_BAD_CELLS)
+	$(call sim_refuse,$(SIM_NETLIST_OPTIONS) $(SIM_BAD_CELLS) $(SIM_MACROS) $(SLICE_SYNTH) $(TOP_SYNTH) \
+	  $(X_RESET_TB) --top ipp_x_reset_tb,$(SIM_BUILD)/x_reset/bad_dff.log)
+
+sim-x-reset-netlist: $(SIM_CELLS)
+	$(call sim_judge,$(SIM_NETLIST_OPTIONS) $(SIM_CELLS) $(SIM_MACROS) $(SLICE_NETLIST) $(TOP_NETLIST) \
+	  $(X_RESET_TB) --top ipp_x_reset_tb,$(SIM_BUILD)/x_reset/netlist.log,X_RESET PASS)
+
+
+# Scan shift through every chain of the final netlists
+SCAN_TB = tests/sim/scan_shift/ipp_scan_shift_tb.sv
+SLICE_SCAN_FLOPS = $$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(SLICE_FINAL))
+
+sim-scan: sim-scan-slice sim-scan-slice-broken sim-scan-top
+
+sim-scan-slice: $(SIM_CELLS)
+	$(call sim_judge,$(SIM_NETLIST_OPTIONS) $(SIM_CELLS) $(SIM_MACROS) $(SLICE_FINAL) $(SCAN_TB) \
+	  --top ipp_scan_shift_tb +expected_length=$(SLICE_SCAN_FLOPS),$(SIM_BUILD)/scan/slice.log,SCAN_SHIFT PASS)
+
+# Tie the scan input of the hundredth scan flop low; the chain must then fail
+$(SIM_BUILD)/scan/ipp_slice_broken.v: $(SLICE_FINAL)
+	@mkdir -p $(dir $@)
+	awk '/^ *SDF[HL]x[0-9]*_ASAP7/ {count++; if (count == 100) armed = 1} \
+	  armed && /\.SI\(/ {sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); armed = 0} {print}' $< > $@
+	! cmp -s $< $@
+
+sim-scan-slice-broken: $(SIM_CELLS) $(SIM_BUILD)/scan/ipp_slice_broken.v
+	$(call sim_refuse,$(SIM_NETLIST_OPTIONS) $(SIM_CELLS) $(SIM_MACROS) $(SIM_BUILD)/scan/ipp_slice_broken.v \
+	  $(SCAN_TB) --top ipp_scan_shift_tb +expected_length=$(SLICE_SCAN_FLOPS),$(SIM_BUILD)/scan/slice_broken.log)
+
+TOP_SCAN_FLOPS = $$(( $$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(TOP_SCAN_NETLIST)) + 8 * $(SLICE_SCAN_FLOPS) ))
+TOP_SCAN_NETLIST ?= $(TOP_FINAL)
+
+sim-scan-top: $(SIM_CELLS) $(TOP_SCAN_NETLIST)
+	$(call sim_judge,$(SIM_NETLIST_OPTIONS) -DSCAN_TOP $(SIM_CELLS) $(SIM_MACROS) $(SLICE_FINAL) $(TOP_SCAN_NETLIST) \
+	  $(SCAN_TB) --top ipp_scan_shift_tb +expected_total=$(TOP_SCAN_FLOPS),$(SIM_BUILD)/scan/top.log,SCAN_SHIFT PASS)
+
+# MBIST on the top netlist, with a stuck bit in one macro of each shape
+MBIST_RUN = $(SIM_NETLIST_OPTIONS) -Itb -DTAP_DUT=ipp_top_tb.dut $(SIM_CELLS) $(SIM_MACROS) $(SLICE_NETLIST) \
+  $(TOP_NETLIST) tb/ipp_top_harness.sv tb/ipp_top_tb.sv $(TAP_START) --top ipp_top_tb --top ipp_tap_start \
+  --seed 1 +period_ns=0.909 +test=mbist_fault
+
+FAULT_256X32 = '+sram_fault=u_slice1.u_port_vlan.g_way[2],200,7,1' +fault_slice=1 +fault_macro=2 +fault_address=200
+FAULT_256X64 = '+sram_fault=u_slice3.u_bridge_domain.u_upper,0,0,1' +fault_slice=3 +fault_macro=5 +fault_address=0
+FAULT_128X64 = '+sram_fault=u_slice6.u_gateway.u_gateway,100,40,0' +fault_slice=6 +fault_macro=7 +fault_address=100
+
+sim-mbist-netlist: $(SIM_CELLS)
+	$(call sim_judge,$(MBIST_RUN) $(FAULT_256X32),$(SIM_BUILD)/mbist/way_256x32.log,BENCH PASS)
+	$(call sim_judge,$(MBIST_RUN) $(FAULT_256X64),$(SIM_BUILD)/mbist/upper_256x64.log,BENCH PASS)
+	$(call sim_judge,$(MBIST_RUN) $(FAULT_128X64),$(SIM_BUILD)/mbist/gateway_128x64.log,BENCH PASS)
+
+# Random two-state start of the top with tck stopped; no MBIST control may
+# reach a slice. The design's assertions are dropped here, and run apart below.
+TCK_STOPPED_RUN = --timescale 1ns/1ps -Itb $(SIM_RTL) $(SIM_MACROS) $(SIM_RTL_CELLS) tb/ipp_top_harness.sv \
+  tests/sim/tck_stopped/ipp_tck_stopped_tb.sv --top ipp_tck_stopped_tb --two-state-module ipp_top \
+  +tck_stopped +test=workload +period_ns=0.909
+
+sim-tck-stopped:
+	@for seed in $(SIM_SEEDS); do \
+	  log=$(SIM_BUILD)/tck_stopped/seed$$seed.log; mkdir -p $(SIM_BUILD)/tck_stopped; \
+	  $(SIM_EXE) sim $(TCK_STOPPED_RUN) --seed $$seed --two-state=random:$$seed --two-state-no-assert > $$log 2>&1; \
+	  status=$$?; seen=$$(awk '/^MBIST controls seen at the slices after reset:/ {print $$(NF-1)}' $$log); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ "$$seen" = "0" ]; then \
+	    echo "sim: tck stopped, random start $$seed: pass"; \
+	  else echo "sim: tck stopped, random start $$seed: FAIL (exit $$status, $${verdict:-no verdict}, MBIST controls in $${seen:-unknown} cycles), see $$log"; exit 1; fi; \
+	done
+
+sim-tck-stopped-assertions:
+	$(call sim_judge,$(TCK_STOPPED_RUN) --seed 1 --two-state=random:1,$(SIM_BUILD)/tck_stopped/assertions.log,BENCH PASS)
