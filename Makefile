@@ -11,6 +11,7 @@ all: place
 
 include tools/tools.mk
 include checks.mk
+include tools/sim.mk
 
 BUILD = build/$(LEVEL)
 BUILD_DIR = $(CURDIR)/$(BUILD)
