@@ -206,13 +206,13 @@ EQUIV_DIR = $(realpath $(BUILD))/equiv
 equiv: $(BUILD)/place/$(LEVEL).def
 	$(call equiv_run,$(LEVEL),$(BUILD_DIR)/place/$(LEVEL).v,$(EQUIV_DIR),$(SOURCES),$(SLOW_LIBS),$(BUILD_DIR)/synth/stages,$(PARAMETERS_$(LEVEL)),$(CLOCKS_$(LEVEL)))
 
-# The continuous-integration part: the benches and mutants at both levels, the
+# The continuous-integration part: the benches, coverage and mutants at both levels, the
 # slice through placement with its checks and equivalence, and the early
 # sign-off of each level (the slice placed, the top synthesized)
 SIGNOFF_CI = build/signoff-ci
 ci:
-	signoff run signoff/ipp_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ipp_slice
-	signoff run signoff/ipp_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ipp_top
+	signoff run signoff/ipp_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_slice
+	signoff run signoff/ipp_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_top
 	$(MAKE) LEVEL=ipp_slice place check equiv
 	signoff run signoff/ipp_slice.toml --early build/ipp_slice/place/ipp_slice.def --out $(SIGNOFF_CI)/ipp_slice.early
 	$(MAKE) LEVEL=ipp_top synth
