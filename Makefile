@@ -6,7 +6,7 @@ NUM_CORES ?= 8
 SYNTH_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place cts route final abstract image check equiv ci signoff cell-counts clean FORCE
+.PHONY: all synth floorplan place cts route final views abstract image flat check equiv ci signoff cell-counts clean FORCE
 all: place
 
 include tools/tools.mk
@@ -100,8 +100,11 @@ FLOORPLAN_INPUTS = flow/floorplan.py flow/floorplan_$(LEVEL:ipp_%=%).py flow/$(L
   flow/write_views.tcl flow/report_timing.tcl flow/check_stage.tcl $(BLOCK_VIEWS_$(LEVEL)) \
   $(filter-out $(foreach stage,place cts route final report write,flow/$(LEVEL)/$(stage)%),$(wildcard flow/$(LEVEL)/*.tcl))
 
-# The top places the slice by its abstract
-BLOCK_VIEWS_ipp_top = build/ipp_slice/abstract/ipp_slice.lef
+# The top places the slice by its final views once they exist, else by its abstract.
+# SLICE_VIEWS_DIR may name a copy of the final views, which the top's flow reads too.
+SLICE_VIEWS_DIR ?= build/ipp_slice/final
+SLICE_FINAL_VIEWS = $(wildcard $(foreach view,.lef _slow.lib _fast.lib .gds,$(SLICE_VIEWS_DIR)/ipp_slice$(view)))
+BLOCK_VIEWS_ipp_top = $(or $(SLICE_FINAL_VIEWS),build/ipp_slice/abstract/ipp_slice.lef)
 ifeq ($(LEVEL),ipp_top)
 build/ipp_slice/abstract/ipp_slice.lef: FORCE
 	$(MAKE) LEVEL=ipp_slice abstract
@@ -167,6 +170,26 @@ $(BUILD)/final/$(LEVEL).def: $(STAMPS)/final.sha $(BUILD)/route/$(LEVEL).def
 
 final: $(BUILD)/final/$(LEVEL).def
 
+# Views for the level above, from the final database: the abstract, and a
+# Liberty view for each corner, written in a session with that corner alone
+VIEW_CORNERS = slow:WC fast:BC typ:TC
+VIEW_FILES = $(BUILD)/final/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(LEVEL)_$(firstword $(subst :, ,$(corner))).lib)
+
+$(STAMPS)/views.sha: $(STAMPS)/final.sha FORCE
+	@$(STAMP) $@ --files $(STAMPS)/final.sha flow/write_block_views.tcl --values "$(VIEW_CORNERS)"
+
+$(VIEW_FILES) &: $(STAMPS)/views.sha $(BUILD)/final/$(LEVEL).def
+	lef=$(BUILD_DIR)/final/$(LEVEL).lef; \
+	for corner in $(VIEW_CORNERS); do \
+	  name=$${corner%%:*}; log=$(BUILD)/final/views_$$name.log; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_block_views.tcl RUN_LOG_NAME_STEM=block_views_$$name \
+	    CORNER=$${corner##*:} CORNERS= VIEW_CORNER=$$name VIEW_SDC=$(abspath $(FLOW_SDC)) VIEW_LEF=$$lef \
+	    VIEW_OUT=$(BUILD_DIR)/final/$(LEVEL)_$$name.lib > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep '^views:' $$log; lef=; \
+	done
+
+views: $(VIEW_FILES)
+
 # Abstract for the level above, from the latest stage asked for. Liberty
 # views come later, one corner a session, from constraints without
 # set_driving_cell, once the block is routed.
@@ -183,11 +206,23 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/$(ABSTRACT_FROM)/$(LEVEL).def
 
 abstract: $(BUILD)/abstract/$(LEVEL).lef
 
-# Picture of the latest stage asked for
+# Picture of the latest stage asked for; the top's shows the slices by their abstract
 IMAGE_FROM ?= place
+IMAGE_LEFS_ipp_top = $(filter %.lef,$(BLOCK_VIEWS_ipp_top))
 image: $(BUILD)/$(IMAGE_FROM)/$(LEVEL).def
-	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/$(IMAGE_FROM)/$(LEVEL).png \
+	IMAGE_LEFS="$(LEFS) $(IMAGE_LEFS_$(LEVEL))" IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/$(IMAGE_FROM)/$(LEVEL).png \
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py
+
+# Flat timing of both routed levels, a session for each mode and corner
+FLAT_OUT = build/ipp_top/flat
+flat: build/ipp_top/final/ipp_top.def build/ipp_slice/final/ipp_slice.def
+	mkdir -p $(FLAT_OUT)
+	for mode in func shift capture mbist; do for corner in slow fast; do \
+	  log=$(FLAT_OUT)/$$mode.$$corner.log; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) \
+	    $(PNR_EXE) -exit -threads $(NUM_CORES) flow/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep '^flat: ' $$log | tail -1; \
+	done; done | tee $(FLAT_OUT)/summary.txt
 
 # Checks of the placed design against the floorplan and scan targets
 check: $(BUILD)/place/$(LEVEL).def
@@ -220,7 +255,7 @@ ci:
 
 # Every level from a clean checkout to GDS, then sign-off
 signoff:
-	$(MAKE) LEVEL=ipp_slice final abstract ABSTRACT_FROM=final
+	$(MAKE) LEVEL=ipp_slice final views
 	$(MAKE) LEVEL=ipp_top final
 	signoff run signoff/ipp_slice.toml
 	signoff run signoff/ipp_top.toml

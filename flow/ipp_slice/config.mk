@@ -44,9 +44,12 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree: macros join the register tree afterwards, and timing repair
 # follows in the hook, once the constraints see the tree
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_detach.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_sram_attach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Routing: hold is repaired once more, alone, on the global routes
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_hold.tcl
 
 export SKIP_REPORT_METRICS = 1

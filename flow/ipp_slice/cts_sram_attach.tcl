@@ -35,7 +35,11 @@ proc on_clock {net root} {
   return 0
 }
 
-# Hang each macro on the nearest leaf of its clock's register tree
+# Give each macro a buffer of its own beside the nearest leaf of its
+# clock's register tree, driven from that leaf's parent net. A macro clock
+# pin loads a net like forty flops, and hung on the leaf itself it made
+# the leaf's registers up to 70 ps late after routing.
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry name root
   set inst [$block findInst $name]
@@ -69,11 +73,24 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq "NULL"} {
-    set best [$block findNet $root]
+    error "cts: no leaf of the register tree of $root for $name"
   }
-  $pin connect $best
-  puts "cts: $name clocked from [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+
+  # Copy the leaf's buffer onto the leaf's parent net
+  set leaf_buffer [[driver_of $best] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] macro_clock_buffer_$index]
+  set clock_net [odb::dbNet_create $block macro_clock_$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "cts: $name clocked by [$buffer getName] ([[$leaf_buffer getMaster] getName]) from [$parent getName], beside [$leaf_buffer getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  incr index
 }
+global_connect
 
 # Time with the tree from here on, against the committed constraints,
 # whose port budgets follow the mean clock arrival at the port registers
@@ -81,6 +98,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+
+# Repair setup first, then hold on its own. Repaired together, the hold
+# buffers were taken back whenever the port paths' setup ended a few ps
+# worse, and the descriptor registers kept their hold misses.
+repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

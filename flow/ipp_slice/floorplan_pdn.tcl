@@ -21,8 +21,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the macros' M4 supply bars to the M5 straps that cross them
-set halo $::floorplan_macro_halo
+# Join the macros' M4 supply bars to M5 straps three times as dense as
+# the core's. At the core's pitch, the small macro's 29 bars drew its
+# 3 mW through so few vias that the drop there passed 0.6%. The macro grid
+# takes no halo, so that the core's straps still reach the rows beside it.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -orient {R0 MY MX R180} -halo [list $halo $halo $halo $halo] -default
+  -orient {R0 MY MX R180} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.9
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
