@@ -62,3 +62,30 @@ in the files named in the first column.
      - 27 to 116 (trial)
      - not run
      - 503.1 x 248.7 um die
+   * - ipp_slice-1, macro clock buffers
+     - ipp_slice
+     - routed, extracted (flow's report)
+     - -19.3 before, -24.0 after
+     - not read
+     - -29.0 before, -0.5 after
+     - 0
+     - not run
+     - not read
+   * - ipp_slice-2, SLVT port registers
+     - ipp_slice
+     - routed, sign-off slack, clocks, electrical
+     - +4.0 (sign-off)
+     - 0
+     - -7.3 (FF)
+     - 0
+     - not run
+     - not read
+   * - ipp_slice-3, macro grid and descriptor hold
+     - ipp_slice
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +2.9 (SS), +41.4 (TT), +52.3 (FF)
+     - 0
+     - +2.3 (FF)
+     - 2 gcell edges, 2 tracks over the adjusted capacity
+     - 0 (13,952 stock markers not judged)
+     - 2,402 um2 of cells, 78.0% with macros
