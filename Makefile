@@ -208,7 +208,7 @@ abstract: $(BUILD)/abstract/$(LEVEL).lef
 
 # Picture of the latest stage asked for; the top's shows the slices by their abstract
 IMAGE_FROM ?= place
-IMAGE_LEFS_ipp_top = $(filter %.lef,$(BLOCK_VIEWS_ipp_top))
+IMAGE_LEFS_ipp_top = $(abspath $(filter %.lef,$(BLOCK_VIEWS_ipp_top)))
 image: $(BUILD)/$(IMAGE_FROM)/$(LEVEL).def
 	IMAGE_LEFS="$(LEFS) $(IMAGE_LEFS_$(LEVEL))" IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/$(IMAGE_FROM)/$(LEVEL).png \
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py
@@ -225,11 +225,16 @@ flat: build/ipp_top/final/ipp_top.def build/ipp_slice/final/ipp_slice.def
 	done; done | tee $(FLAT_OUT)/summary.txt
 
 # Checks of the placed design against the floorplan and scan targets
+# The stage check reads each sign-off mode's constraints, which hold the test
+# controls by case analysis; the flow's own constraints leave them free.
 check: $(BUILD)/place/$(LEVEL).def
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_3_place \
-	  VIEW_STAGE=3_place VIEW_OUT=$(BUILD_DIR)/place/$(LEVEL) > $(BUILD)/place/check_stage.log 2>&1 \
-	  || (tail -30 $(BUILD)/place/check_stage.log; exit 1)
-	tail -8 $(BUILD)/place/check_stage.log
+	for mode in func shift capture mbist; do \
+	  log=$(BUILD)/place/check_stage_$$mode.log; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_3_place_$$mode \
+	    VIEW_STAGE=3_place VIEW_OUT=$(BUILD_DIR)/place/$(LEVEL).$$mode CHECK_SDC=$(CURDIR)/constraints/$(LEVEL)/$$mode.sdc \
+	    > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	  grep '^check: ' $$log; \
+	done
 	$(CHECK_FLOORPLAN_$(LEVEL))
 
 CHECK_FLOORPLAN_ipp_slice = python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.json \

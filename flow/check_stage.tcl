@@ -18,7 +18,13 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     return $found
   }]
 }
-read_sdc $::env(SDC_FILE)
+# A sign-off mode's constraints when the caller names one, else the flow's
+if {[info exists ::env(CHECK_SDC)]} {
+  puts "check: constraints of $::env(CHECK_SDC)"
+  read_sdc $::env(CHECK_SDC)
+} else {
+  read_sdc $::env(SDC_FILE)
+}
 foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   rename ::$command {}
   rename ::check_$command ::$command
