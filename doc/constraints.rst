@@ -176,8 +176,13 @@ These are the reasons for the figures above:
   on the falling edge of ``clk``. The chip's path therefore starts half a
   period late, and the tester keeps a tenth (500 ps in shift). The tester
   strobes ``scan_out`` only while shifting, but the pins also toggle at
-  1.1 GHz in the other modes. A tenth still leaves 336 ps there for the latch
-  and the wire from the slice to the south edge, so no exception is needed.
+  1.1 GHz in the other modes. With the slice's own clock insertion and latch
+  counted, about 200 ps remain there for the wire to the south edge. Each
+  ``scan_out`` pin therefore stands below its slice's ``scan_out`` pin, except
+  where that would fall among the APB and TAP pins at the centre, and then just
+  west of them. With all eight pins at the centre, the far chains missed by up
+  to 94 ps after a first clock tree. No exception is needed once the pins are
+  placed so.
 - ``scan_en`` and ``test_mode`` are held by case analysis in every sign-off
   mode and are never timed there. The half-period delay matters only to a flow
   that leaves them free.
@@ -353,11 +358,14 @@ clock.
 Using the constraints in the flow
 ---------------------------------
 
-Synthesis and layout read ``func.sdc`` of their level, or ``flow.sdc`` where
-the level has one. The slice's ``flow.sdc`` takes the functional clocks and
-budgets with ``scan_en`` and ``test_mode`` left free, so that repair also sees
-the shift paths, and cuts the paths that start at those two pins. Sign-off
-never reads it, so its false path is not among the exceptions above. The port delays use
+Synthesis and layout read the ``flow.sdc`` of their level. It takes the
+functional clocks, budgets and crossings with ``scan_en`` and ``test_mode``
+left free, so that repair also sees the shift paths between scan flops and
+pads them for hold, and cuts the paths that start at those two pins. Sign-off
+never reads it, so its false path is not among the exceptions above. At the
+top the shift paths between the ``pclk`` and ``clk`` segments stay bounded as
+crossings in ``flow.sdc``, and their hold rests on the lockup latch, which
+gives half a period. The port delays use
 ``at_mean_arrival``, which gives ``-clock clk`` before the clock tree and adds
 a ``-reference_pin`` once ``clock_tree_built`` is set. The flow must therefore
 read the SDC again after the clock tree is built and before timing repair.

@@ -63,6 +63,8 @@ def find_slice_lef(args, rest):
     parser.add_argument("--slice-lef")
     options = parser.parse_args(rest)
     candidates = [options.slice_lef, os.environ.get("SLICE_LEF")]
+    if os.environ.get("SLICE_VIEWS_DIR"):
+        candidates.append(str(Path(os.environ["SLICE_VIEWS_DIR"]) / f"{SLICE_MASTER}.lef"))
     candidates += [path for path in args.lef if re.search(rf"MACRO\s+{SLICE_MASTER}\b", Path(path).read_text())]
     candidates += [str(Path(__file__).resolve().parent.parent / path) for path in SLICE_LEFS]
     for path in candidates:

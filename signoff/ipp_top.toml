@@ -66,14 +66,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Folder of the hardened slice's views, which the slice's flow writes
+# Folder of the hardened slice's views, which the slice's flow writes, and the
+# slice's own whole sign-off run on them
 [vars]
 slice_views = "build/ipp_slice/final"
+slice_report = "build/signoff/ipp_slice/report.json"
 
 [[macro]]
 name = "ipp_slice"
 lef = "$slice_views/ipp_slice.lef"
 gds = "$slice_views/ipp_slice.gds"
+report = "$slice_report"
 lib = { slow = "$slice_views/ipp_slice_slow.lib", typical = "$slice_views/ipp_slice_typ.lib", fast = "$slice_views/ipp_slice_fast.lib" }
 
 # SRAMs inside the slice, with the project's own simulation models
@@ -89,12 +92,14 @@ model = ["sim/macros/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["sim/macros/fakeram7_128x64.v"]
 
-# Scan is stitched after global placement
+# Scan is stitched after global placement. Each slice's scan input then
+# comes from the top's last lockup latch in place of the scan pin, and the
+# slice reads it only while its scan_en is high.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "ipp_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after global placement"
+reason = "scan flops and chains are inserted after global placement, and they rewire the slices' scan inputs"
 
 [[allow]]
 what = "latch"
@@ -144,38 +149,43 @@ reason = "MBIST results, held from done until the next core reset"
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 22.94, 24.335], ["M9", 29.42, 24.335], ["M9", 22.94, 124.335], ["M9", 29.42, 124.335],
-  ["M9", 22.94, 224.335], ["M9", 29.42, 224.335], ["M9", 74.78, 74.335], ["M9", 81.26, 74.335],
-  ["M9", 74.78, 174.335], ["M9", 81.26, 174.335], ["M9", 120.14, 24.335], ["M9", 126.62, 24.335],
-  ["M9", 133.1, 24.335], ["M9", 120.14, 124.335], ["M9", 126.62, 124.335], ["M9", 133.1, 124.335],
-  ["M9", 120.14, 224.335], ["M9", 126.62, 224.335], ["M9", 133.1, 224.335], ["M9", 171.98, 74.335],
-  ["M9", 178.46, 74.335], ["M9", 171.98, 174.335], ["M9", 178.46, 174.335], ["M9", 223.82, 24.335],
-  ["M9", 230.3, 24.335], ["M9", 223.82, 124.335], ["M9", 230.3, 124.335], ["M9", 223.82, 224.335],
-  ["M9", 230.3, 224.335], ["M9", 269.18, 74.335], ["M9", 275.66, 74.335], ["M9", 282.14, 74.335],
-  ["M9", 269.18, 174.335], ["M9", 275.66, 174.335], ["M9", 282.14, 174.335], ["M9", 321.02, 24.335],
-  ["M9", 327.5, 24.335], ["M9", 333.98, 24.335], ["M9", 321.02, 124.335], ["M9", 327.5, 124.335],
-  ["M9", 333.98, 124.335], ["M9", 321.02, 224.335], ["M9", 327.5, 224.335], ["M9", 333.98, 224.335],
-  ["M9", 372.86, 74.335], ["M9", 379.34, 74.335], ["M9", 372.86, 174.335], ["M9", 379.34, 174.335],
-  ["M9", 424.7, 24.335], ["M9", 431.18, 24.335], ["M9", 424.7, 124.335], ["M9", 431.18, 124.335],
-  ["M9", 424.7, 224.335], ["M9", 431.18, 224.335], ["M9", 470.06, 74.335], ["M9", 476.54, 74.335],
-  ["M9", 483.02, 74.335], ["M9", 470.06, 174.335], ["M9", 476.54, 174.335], ["M9", 483.02, 174.335],
+  ["M9", 22.94, 24.065], ["M9", 29.42, 24.065], ["M9", 22.94, 124.065], ["M9", 29.42, 124.065],
+  ["M9", 22.94, 224.065], ["M9", 29.42, 224.065], ["M9", 68.3, 74.065], ["M9", 74.78, 74.065],
+  ["M9", 81.26, 74.065], ["M9", 68.3, 174.065], ["M9", 74.78, 174.065], ["M9", 81.26, 174.065],
+  ["M9", 120.14, 24.065], ["M9", 126.62, 24.065], ["M9", 133.1, 24.065], ["M9", 120.14, 124.065],
+  ["M9", 126.62, 124.065], ["M9", 133.1, 124.065], ["M9", 120.14, 224.065], ["M9", 126.62, 224.065],
+  ["M9", 133.1, 224.065], ["M9", 171.98, 74.065], ["M9", 178.46, 74.065], ["M9", 171.98, 174.065],
+  ["M9", 178.46, 174.065], ["M9", 223.82, 24.065], ["M9", 230.3, 24.065], ["M9", 223.82, 124.065],
+  ["M9", 230.3, 124.065], ["M9", 223.82, 224.065], ["M9", 230.3, 224.065], ["M9", 269.18, 74.065],
+  ["M9", 275.66, 74.065], ["M9", 282.14, 74.065], ["M9", 269.18, 174.065], ["M9", 275.66, 174.065],
+  ["M9", 282.14, 174.065], ["M9", 321.02, 24.065], ["M9", 327.5, 24.065], ["M9", 321.02, 124.065],
+  ["M9", 327.5, 124.065], ["M9", 321.02, 224.065], ["M9", 327.5, 224.065], ["M9", 372.86, 74.065],
+  ["M9", 379.34, 74.065], ["M9", 372.86, 174.065], ["M9", 379.34, 174.065], ["M9", 418.22, 24.065],
+  ["M9", 424.7, 24.065], ["M9", 431.18, 24.065], ["M9", 418.22, 124.065], ["M9", 424.7, 124.065],
+  ["M9", 431.18, 124.065], ["M9", 418.22, 224.065], ["M9", 424.7, 224.065], ["M9", 431.18, 224.065],
+  ["M9", 470.06, 74.065], ["M9", 476.54, 74.065], ["M9", 483.02, 74.065], ["M9", 470.06, 174.065],
+  ["M9", 476.54, 174.065], ["M9", 483.02, 174.065],
 ]
 sources.VSS = [
-  ["M9", 19.7, 74.335], ["M9", 26.18, 74.335], ["M9", 32.66, 74.335], ["M9", 19.7, 174.335],
-  ["M9", 26.18, 174.335], ["M9", 32.66, 174.335], ["M9", 71.54, 24.335], ["M9", 78.02, 24.335],
-  ["M9", 84.5, 24.335], ["M9", 71.54, 124.335], ["M9", 78.02, 124.335], ["M9", 84.5, 124.335],
-  ["M9", 71.54, 224.335], ["M9", 78.02, 224.335], ["M9", 84.5, 224.335], ["M9", 123.38, 74.335],
-  ["M9", 129.86, 74.335], ["M9", 123.38, 174.335], ["M9", 129.86, 174.335], ["M9", 168.74, 24.335],
-  ["M9", 175.22, 24.335], ["M9", 181.7, 24.335], ["M9", 168.74, 124.335], ["M9", 175.22, 124.335],
-  ["M9", 181.7, 124.335], ["M9", 168.74, 224.335], ["M9", 175.22, 224.335], ["M9", 181.7, 224.335],
-  ["M9", 220.58, 74.335], ["M9", 227.06, 74.335], ["M9", 233.54, 74.335], ["M9", 220.58, 174.335],
-  ["M9", 227.06, 174.335], ["M9", 233.54, 174.335], ["M9", 272.42, 24.335], ["M9", 278.9, 24.335],
-  ["M9", 272.42, 124.335], ["M9", 278.9, 124.335], ["M9", 272.42, 224.335], ["M9", 278.9, 224.335],
-  ["M9", 324.26, 74.335], ["M9", 330.74, 74.335], ["M9", 324.26, 174.335], ["M9", 330.74, 174.335],
-  ["M9", 369.62, 24.335], ["M9", 376.1, 24.335], ["M9", 382.58, 24.335], ["M9", 369.62, 124.335],
-  ["M9", 376.1, 124.335], ["M9", 382.58, 124.335], ["M9", 369.62, 224.335], ["M9", 376.1, 224.335],
-  ["M9", 382.58, 224.335], ["M9", 421.46, 74.335], ["M9", 427.94, 74.335], ["M9", 434.42, 74.335],
-  ["M9", 421.46, 174.335], ["M9", 427.94, 174.335], ["M9", 434.42, 174.335], ["M9", 473.3, 24.335],
-  ["M9", 479.78, 24.335], ["M9", 473.3, 124.335], ["M9", 479.78, 124.335], ["M9", 473.3, 224.335],
-  ["M9", 479.78, 224.335],
+  ["M9", 19.7, 74.065], ["M9", 26.18, 74.065], ["M9", 32.66, 74.065], ["M9", 19.7, 174.065],
+  ["M9", 26.18, 174.065], ["M9", 32.66, 174.065], ["M9", 71.54, 24.065], ["M9", 78.02, 24.065],
+  ["M9", 71.54, 124.065], ["M9", 78.02, 124.065], ["M9", 71.54, 224.065], ["M9", 78.02, 224.065],
+  ["M9", 123.38, 74.065], ["M9", 129.86, 74.065], ["M9", 123.38, 174.065], ["M9", 129.86, 174.065],
+  ["M9", 168.74, 24.065], ["M9", 175.22, 24.065], ["M9", 181.7, 24.065], ["M9", 168.74, 124.065],
+  ["M9", 175.22, 124.065], ["M9", 181.7, 124.065], ["M9", 168.74, 224.065], ["M9", 175.22, 224.065],
+  ["M9", 181.7, 224.065], ["M9", 220.58, 74.065], ["M9", 227.06, 74.065], ["M9", 233.54, 74.065],
+  ["M9", 220.58, 174.065], ["M9", 227.06, 174.065], ["M9", 233.54, 174.065], ["M9", 272.42, 24.065],
+  ["M9", 278.9, 24.065], ["M9", 272.42, 124.065], ["M9", 278.9, 124.065], ["M9", 272.42, 224.065],
+  ["M9", 278.9, 224.065], ["M9", 317.78, 74.065], ["M9", 324.26, 74.065], ["M9", 330.74, 74.065],
+  ["M9", 317.78, 174.065], ["M9", 324.26, 174.065], ["M9", 330.74, 174.065], ["M9", 369.62, 24.065],
+  ["M9", 376.1, 24.065], ["M9", 382.58, 24.065], ["M9", 369.62, 124.065], ["M9", 376.1, 124.065],
+  ["M9", 382.58, 124.065], ["M9", 369.62, 224.065], ["M9", 376.1, 224.065], ["M9", 382.58, 224.065],
+  ["M9", 421.46, 74.065], ["M9", 427.94, 74.065], ["M9", 421.46, 174.065], ["M9", 427.94, 174.065],
+  ["M9", 473.3, 24.065], ["M9", 479.78, 24.065], ["M9", 473.3, 124.065], ["M9", 479.78, 124.065],
+  ["M9", 473.3, 224.065], ["M9", 479.78, 224.065],
 ]
+
+[[coverage.exclude]]
+module = "ipp_event_counters"
+text = ["default: selected = 32'd0;"]
+reason = "the APB slave decodes only events 0 to 4, so no other event select reaches the counters"

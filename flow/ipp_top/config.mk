@@ -10,15 +10,20 @@ export PLATFORM = asap7
 # Synthesis is the project's own step; the flow starts from its netlist
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/ipp_top.v
 export SDC_FILE = $(FLOW_SDC)
+export FLOW_SDC
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
-# The slice's views: the signed-off ones once they exist, else the abstract of its latest stage,
-# which has no timing views
-SLICE_VIEWS = $(firstword $(wildcard $(PROJECT_DIR)/build/ipp_slice/final/ipp_slice.lef) \
+# The slice's views: the final ones (or the copy that SLICE_VIEWS_DIR names) once they exist,
+# else the abstract of its latest stage, which has no timing views
+SLICE_VIEWS_DIR ?= $(PROJECT_DIR)/build/ipp_slice/final
+SLICE_VIEWS = $(firstword $(wildcard $(abspath $(SLICE_VIEWS_DIR))/ipp_slice.lef) \
   $(PROJECT_DIR)/build/ipp_slice/abstract/ipp_slice.lef)
 export SLICE_LEF ?= $(SLICE_VIEWS)
 export SLICE_SLOW_LIB ?= $(wildcard $(dir $(SLICE_LEF))ipp_slice_slow.lib)
 export SLICE_FAST_LIB ?= $(wildcard $(dir $(SLICE_LEF))ipp_slice_fast.lib)
+export SLICE_GDS ?= $(wildcard $(dir $(SLICE_LEF))ipp_slice.gds)
 export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # Flavours, LVT first so that taps, ties and hold buffers are LVT
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -55,12 +60,24 @@ export TOP_SPINE_CELLS = u_spine.* u_broadcaster.* u_mbist_sequencer.*
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 
-# Placement; the regions steer global placement and are released before legalisation, and
-# setup is repaired after it
+# Placement; the regions steer global placement and are released before legalisation, the
+# chains are stitched after global placement, and setup is repaired after legalisation
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_scan.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Clock tree: the stock tree for the top's own registers, then a trunk of equal halves from the
+# clock pin to the slices' pins, the balance of the two, and timing repair with the tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_TRUNK_STEP = 40
+export TOP_TRUNK_TOLERANCE = 10
+export HOLD_SLACK_MARGIN = 10
 
 export SKIP_REPORT_METRICS = 1
 

@@ -45,6 +45,9 @@ foreach place $::floorplan_slices {
   puts "floorplan: [$inst getName] at $x $y $orient"
 }
 
+# Swap in the scan flops before the regions take their members by name
+source [file join [file dirname [info script]] floorplan_scan.tcl]
+
 # Find the cells of a unit: instance names or output nets that match a pattern
 proc top_unit_cells {patterns} {
   set found {}

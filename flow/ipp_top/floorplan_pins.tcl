@@ -4,10 +4,11 @@ source $::env(FLOORPLAN_DATA)
 set block [ord::get_db_block]
 lassign $::floorplan_die - - die_width die_height
 
-# Pitches: three M4 tracks for descriptors, four M5 tracks on the south edge
+# Pitches: three M4 tracks for descriptors, ten M5 tracks on the south edge, where the APB and
+# test pins stand over the logic that the south bus strip also carries
 set ::top_pin_depth 0.24
 set edge_pitch 0.144
-set south_pitch 0.192
+set south_pitch 0.48
 set group_gap 0.96
 
 proc top_port {name} {
@@ -124,8 +125,24 @@ set x [expr {$clock_x - 2 * $south_pitch - ([llength $apb] - 1) * $south_pitch}]
 place_row $apb M5 $x 0 $south_pitch
 
 set test [concat [top_port rst_n] [top_port tck] [top_port tms] [top_port tdi] [top_port tdo] \
-  [top_bus scan_in 0 8] [top_bus scan_out 0 8] [top_port scan_en] [top_port test_mode]]
-place_row $test M5 [expr {$clock_x + 2 * $south_pitch}] 0 $south_pitch
+  [top_bus scan_in 0 8] [top_port scan_en] [top_port test_mode]]
+set test_end [place_row $test M5 [expr {$clock_x + 2 * $south_pitch}] 0 $south_pitch]
+
+# Each scan output below its slice's scan output, so that the half cycle
+# after the slice's lockup latch is not spent crossing the die; one that
+# would fall among the centre's pins goes just west of them
+set apb_start [expr {$x - 2 * $south_pitch}]
+set slice_master [[ord::get_db] findMaster ipp_slice]
+set slice_pin [[lindex [[$slice_master findMTerm scan_out] getMPins] 0] getBBox]
+set pin_offset [expr {([$slice_pin xMin] + [$slice_pin xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+foreach place $::floorplan_slices {
+  lassign $place index slice_x
+  set target [expr {$slice_x + $pin_offset + ($index < 4 ? -0.5 : 0.5)}]
+  if {$target > $apb_start && $target < $test_end + 2 * $south_pitch} {
+    set target [expr {$apb_start - ($index < 4 ? 2 : 1) * $south_pitch}]
+  }
+  place_row [list [top_port "scan_out\[$index\]"]] M5 $target 0 0
+}
 
 # Check every port
 set unplaced {}

@@ -1,9 +1,18 @@
-# Port path timing of the placed top
+# Port path timing of the placed or routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(TOP_REPORT_STAGE)] ? $::env(TOP_REPORT_STAGE) : "3_5_place_dp"}]
-load_design $stage.odb 3_place.sdc
-estimate_parasitics -placement
+set routed [expr {[string index $stage 0] >= 5}]
+
+# Time a routed stage on extracted wires with the tree, a placed one on estimates
+if {$routed} {
+  load_design $stage.odb 6_final.sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  load_design $stage.odb 3_place.sdc
+  estimate_parasitics -placement
+}
 set report_file $::env(REPORTS_DIR)/ports_$stage.rpt
 set report [open $report_file w]
 
@@ -60,7 +69,7 @@ proc worst {title delay corner args} {
 
 set ::details {}
 set slice_timed [llength [get_lib_cells -quiet */ipp_slice]]
-note "Port paths of $stage, placement parasitics, ideal clocks"
+note [expr {$routed ? "Port paths of $stage, extracted parasitics, propagated clocks" : "Port paths of $stage, placement parasitics, ideal clocks"}]
 if { !$slice_timed } {
   note "The slice has no timing view: paths that start or end inside a slice are not timed."
 }
@@ -92,30 +101,32 @@ worst "hold to dec_valid/data" min fast -to [get_ports "dec_valid* dec_data*"]
 worst "hold from any other input" min fast -from [get_ports -quiet "rst_n apb_* tms tdi scan_* test_mode"]
 worst "hold to any other output" min fast -to [get_ports -quiet "apb_prdata* apb_pready apb_pslverr tdo scan_out*"]
 
-# Time the same paths on a trial global route, which picks layers by resistance; nothing is kept
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion
-estimate_parasitics -global_routing
-note "Setup after a trial global route (parasitics from its layers), not kept:"
-setup_table "routed: "
-estimate_parasitics -placement
+if {!$routed} {
+  # Time the same paths on a trial global route, which picks layers by resistance; nothing is kept
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  note "Setup after a trial global route (parasitics from its layers), not kept:"
+  setup_table "routed: "
+  estimate_parasitics -placement
 
-# Count the hold buffers that repair would add now; the database is not written
-set_dont_use $::env(DONT_USE_CELLS)
-set cells_before {}
-foreach cell [get_cells -hierarchical *] {
-  dict set cells_before [get_full_name $cell] 1
-}
-repair_timing -hold -hold_margin 0
-set added {}
-foreach cell [get_cells -hierarchical *] {
-  if { ![dict exists $cells_before [get_full_name $cell]] } {
-    lappend added "[get_full_name $cell] ([get_property $cell ref_name])"
+  # Count the hold buffers that repair would add now; the database is not written
+  set_dont_use $::env(DONT_USE_CELLS)
+  set cells_before {}
+  foreach cell [get_cells -hierarchical *] {
+    dict set cells_before [get_full_name $cell] 1
   }
+  repair_timing -hold -hold_margin 0
+  set added {}
+  foreach cell [get_cells -hierarchical *] {
+    if { ![dict exists $cells_before [get_full_name $cell]] } {
+      lappend added "[get_full_name $cell] ([get_property $cell ref_name])"
+    }
+  }
+  note "Hold repair at placement with ideal clocks would add [llength $added] cells, not kept: [lrange $added 0 9]"
+  worst "hold from dsc_valid/data after repair" min fast -from [get_ports "dsc_valid* dsc_data*"]
+  worst "hold from dec_ready after repair" min fast -from [get_ports "dec_ready*"]
 }
-note "Hold repair at placement with ideal clocks would add [llength $added] cells, not kept: [lrange $added 0 9]"
-worst "hold from dsc_valid/data after repair" min fast -from [get_ports "dsc_valid* dsc_data*"]
-worst "hold from dec_ready after repair" min fast -from [get_ports "dec_ready*"]
 
 puts $report ""
 puts $report [join $::details "\n"]
