@@ -45,7 +45,92 @@ the tree, and the 5% early and late derates on that path and on the APB
 flop's own clock path leave the short way from the pin short. The flow never
 saw it, because its constraints time ``scan_in`` into the APB segment as a
 crossing, without hold. The tree step now puts eight ``BUFx2`` in front of
-the first flop of each chain.
+the first flop of each chain and keeps them from removal (a first try without
+that lost them to repair and changed nothing).
+
+With the buffers, a sign-off slack check of the rebuilt layout moved the miss
+elsewhere. Shift hold at the scan inputs met, but the same paths now miss
+setup in the other modes, where ``scan_in`` is timed into the APB flop's scan
+input as a bounded crossing, and three core-to-APB synchronizer inputs miss
+hold in shift by a few picoseconds. Both stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup, worst (ps)
+     - Hold in shift, worst (ps)
+     - Failing endpoints
+   * - without the buffers
+     - met everywhere (+85.3 in func at SS)
+     - -66.9 at SS, -45.0 at FF (``scan_in`` to the first APB flop)
+     - 9
+   * - eight buffers on each scan input
+     - -93.1 at SS in func, capture and mbist (``scan_in[3]`` to
+       ``u_apb_slave.data_high[22]`` SI)
+     - -15.9 at SS, -24.4 at FF (``u_broadcaster.write_ack`` into its
+       synchronizer)
+     - 10 setup, 3 hold
+
+A fix that meets both needs the scan input's budget into the APB segment
+reconsidered for the modes that do not shift, which was not done here.
+
+Port paths of review rows R2 and R10
+------------------------------------
+
+The flow's port report on the final layout with the eight buffers
+(``TOP_REPORT_STAGE=6_final``, the flow's own extraction, propagated clocks)
+gives, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - Slack
+   * - to ``dsc_ready[3]``
+     - SS
+     - +100.3
+   * - to ``dsc_ready[7]``
+     - SS
+     - +114.5
+   * - from ``dsc_data`` of slice 3
+     - SS
+     - +274.6
+   * - from ``dsc_data`` of slice 7
+     - SS
+     - +265.2
+   * - slice 0 decisions into the skid
+     - SS
+     - +326.8
+   * - skid ready into slice 0
+     - SS
+     - +385.8
+   * - slice 4 decisions into the skid
+     - SS
+     - +347.6
+   * - skid ready into slice 4
+     - SS
+     - +348.2
+   * - hold from ``dsc_valid``, ``dsc_data``
+     - FF
+     - -42.9 (``dsc_data[12]`` into slice 0)
+   * - hold from ``dec_ready``
+     - FF
+     - +3.0
+   * - hold to ``dsc_ready``
+     - FF
+     - +94.4
+   * - hold to ``dec_valid``, ``dec_data``
+     - FF
+     - +34.8
+
+Sign-off's own extraction found no hold miss on these paths in any functional
+mode, and its func hold was +9.1 ps at FF on the layout of the whole run. The
+flow's extraction reads the top's clock tree shorter than sign-off does
+(``ipp_top-3``), which is why the two disagree on the descriptor inputs of
+slices 0 and 4. The hold buffers that repair added on the port paths were not
+counted separately.
 
 The slices' scan inputs
 -----------------------
@@ -91,6 +176,12 @@ at each corner in a session of its own. On the same layout:
      - +18.0
      - +147.7
      - +9.5
+
+On the final layout, with the eight buffers on each scan input, the same
+script gives setup -79.6 ps at SS in func, capture and mbist (``scan_in`` into
+the APB flops' scan inputs, as sign-off found), hold -29.5 ps at SS and
+-30.7 ps at FF in shift, and elsewhere setup +129.6 ps at FF and hold +14.5 ps
+at SS and +8.6 ps at FF.
 
 Flat timing counts the port budgets from the mean arrival at every core
 register, the slices' included, so port paths read differently from sign-off,

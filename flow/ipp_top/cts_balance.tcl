@@ -134,9 +134,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     error "cts: scan_in\[$chain\] reaches no scan input"
   }
   for {set pad 0} {$pad < $pads} {incr pad} {
-    set pad [insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -net [get_full_name [get_nets -of_objects $first]] \
+    set buffer [insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -net [get_full_name [get_nets -of_objects $first]] \
       -load_pins $first -buffer_name scan_in_pad_$chain -net_name scan_in_pad_net_$chain]
-    set_dont_touch $pad
+    set_dont_touch $buffer
     incr padded
   }
 }
