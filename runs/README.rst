@@ -89,3 +89,39 @@ in the files named in the first column.
      - 2 gcell edges, 2 tracks over the adjusted capacity
      - 0 (13,952 stock markers not judged)
      - 2,402 um2 of cells, 78.0% with macros
+   * - ipp_top-1, scan chains
+     - ipp_top
+     - placement, eight chains stitched
+     - -74.2 before (core lockup to slice 0 scan_in), met after
+     - not read
+     - not read
+     - not read
+     - not run
+     - chains of 4,688 to 4,689 flops
+   * - ipp_top-2, clock trunk
+     - ipp_top
+     - clock tree (placement estimates)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - port registers 453 to 473 ps at SS, 502 hold buffers
+   * - ipp_top-3, routing
+     - ipp_top
+     - routed (flow's extraction)
+     - -16.7, then +44.0
+     - not read
+     - -57.4, then -7.8
+     - 1,842, then 90 tracks
+     - 0 router violations
+     - 503.1 x 248.7 um die
+   * - ipp_top-4, whole run (stopped in drc)
+     - ipp_top
+     - GDS; whole sign-off stopped in drc after 33 minutes
+     - +85.3 (func SS); -93.1 after the scan-input buffers
+     - not read
+     - -66.9 (shift SS); -24.4 after the buffers
+     - 9 tracks
+     - 0 router violations; drc not finished
+     - IR drop 0.74% VDD, 0.72% VSS
