@@ -11,32 +11,45 @@ decision skids, an IEEE 1149.1 TAP and the MBIST sequencer. The slice is
 hardened once (`ipp_slice`) and placed eight times in `ipp_top`, with 64 SRAM
 macros in all, full scan and March C- MBIST.
 
-![ipp_slice after placement: macro band along the south (spine) edge, logic above](runs/ipp_slice.png)
+![ipp_slice routed: macro band along the south (spine) edge, logic above](runs/ipp_slice.png)
 
-**Status: not signed off.** Both levels are placed; routing, GDS and the whole
-sign-off runs are in progress. See "Closed and open" below.
+**Status: not signed off.** `ipp_slice` passes its whole sign-off run
+(SIGNOFF PASS, runs/ipp_slice-3.rst). `ipp_top` is routed to a GDS with the
+slices merged, but its whole run was stopped in DRC and its last layout
+misses setup on the scan-input paths in the modes that do not shift
+(runs/ipp_top-4.rst), so the block as a whole is not signed off. See "Closed
+and open" below.
 
 ## Targets and results
 
-Figures are from commit `94e296a` unless a row says otherwise. Runs are
-recorded under `runs/`.
+Slice figures are from the whole sign-off run in runs/ipp_slice-3.rst, on the
+layout that commit `5f886e8` builds. Top figures are from runs/ipp_top-4.rst
+and `make checks`, on the layout of commit `d7caa34`. Bench figures are from
+`signoff run ... --only bench` at commit `d7caa34` (CI). Every run is recorded
+under `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | slice placed WNS +10.3 ps, TNS 0 (ideal clocks) | runs/slice-placement.rst, run 3 |
-| Bridged 64-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | `signoff run ... --only bench` |
-| Routed 80-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | `signoff run ... --only bench` |
-| Bridged latency | at most 13 cycles | 12 (slice), 13 (top) | `signoff run ... --only bench` |
-| Routed latency | at most 26 cycles | 22 (slice), 23 (top) | `signoff run ... --only bench` |
-| Slice cells | 24,000 planned, ceiling 48,000 | 10,600 at synthesis, RECIRC_DEPTH 12 | runs/slice-depth.rst |
-| Top's own cells | 15,000 planned, ceiling 30,000 | 11,807 at synthesis | runs/slice-depth.rst |
-| Starting slice utilization | 56% | 56.0% floorplan, 56.5% placed | runs/slice-placement.rst |
-| Channels between slices | at most 10 um | 9.77 um channels, 9.96 um spine | runs/top-placement.rst |
-| SLVT share | at most 28% of cells | 0.9% slice, 0.2% top (placed) | `make place` cell report |
-| Setup and hold in four modes at SS and FF | met | not yet measured (no routed layout) | open |
-| Static IR drop | 0.6% slice, 1.8% top | 1.42% top (flow's estimate at placement, slices as points) | runs/top-placement.rst |
-| Scan chains within 2% | 2% | slice chain 4,266 flops; top chains not stitched | open |
-| MBIST on the final netlist with a fault in each macro shape | detected and reported | passes on the RTL (top bench); netlist run open | open |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: whole run stopped in drc, slack fails | runs/ipp_slice-3.rst, runs/ipp_top-4.rst |
+| Core clock, 909 ps at SS, 0.63 V, 100 C, 5% OCV | setup met | slice +2.9 ps; top +85.3 ps before the scan-input buffers, -93.1 ps on 10 scan_in endpoints after | runs/ipp_slice-3.rst, runs/ipp_top-4.rst |
+| Hold at SS and FF, four modes | met | slice +2.3 ps at FF; top shift hold -24.4 ps on 3 endpoints | runs/ipp_slice-3.rst, runs/ipp_top-4.rst |
+| Flat timing across the hierarchy | met | func setup -79.6 ps at SS on scan_in paths; shift hold -30.7 ps at FF | runs/ipp_top-4.rst (`make flat`) |
+| Bridged 64-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | bench |
+| Routed 80-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | bench |
+| Bridged latency | at most 13 cycles | 12 (slice), 13 (top) | bench |
+| Routed latency | at most 26 cycles | 22 (slice), 23 (top) | bench |
+| Slice cells | 24,000 planned, ceiling 48,000 | 9,894 at synthesis; 13,540 routed | runs/slice-depth.rst, runs/ipp_slice-3.rst |
+| Top's own cells | 15,000 planned, ceiling 30,000 | 11,849 at synthesis; 28,048 routed with port and hold buffers | `make checks` |
+| Starting slice utilization | 56% | 56.1% at the floorplan; 78.0% routed, macros included | runs/ipp_slice-3.rst |
+| Channels between slices | at most 10 um | 9.61 um channels, 9.96 um spine | `make checks` |
+| SLVT share | at most 28% of cells | 4.8% slice, 18.6% top's own, 7.6% whole design | `make checks` |
+| Static IR drop | 0.6% slice, 1.8% top | slice 0.44%; top 0.74% VDD, 0.72% VSS | runs/ipp_slice-3.rst, runs/ipp_top-4.rst |
+| DRC and LVS | no error beyond a stock block's | slice 0 errors, LVS clean; top LVS clean, DRC not finished | runs/ipp_slice-3.rst, runs/ipp_top-4.rst |
+| Scan chains within 2% | 2% | eight chains of 4,688 to 4,689 flops, spread 0.02% | `make checks`, `make sim-scan` |
+| Four-state reset, no unknown control output | none | passes on the RTL, the synthesized and the final netlists, from unknown TAP flops | `make sim-x-reset` |
+| MBIST on the final netlist, fault in each macro shape | detected, right macro | all three shapes reported at the right slice, macro and address | `make sim-mbist-netlist` |
+| Coverage | 90% lines and branches | slice 100%; top 99.6% lines, 99.3% branches | CI |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29/30, 19/20; top 30/30, 20/20 | CI |
 
 ## Using it
 
@@ -69,18 +82,28 @@ content of their inputs changes.
 ## Closed and open
 
 Closed:
-- Specification, interface, review table and integration notes.
-- Reference model, generated cases and both benches; rate, latency, order,
-  table writes, resets, parity and MBIST through the TAP pass on the RTL.
-- Constraints for the four modes at both levels; the early sign-off passes on
-  both levels.
-- Slice placed with setup met at ideal clocks; top placed on the slice
-  abstract.
+- Specification, interface, constraints document, review table (R1 to R16)
+  and integration notes.
+- Reference model, generated cases, both benches and the project
+  simulations; CI (`make ci`) passes in about 10 minutes on 8 cores.
+- `ipp_slice`: routed, GDS, Liberty views per corner, whole sign-off run
+  SIGNOFF PASS.
+- `ipp_top`: eight balanced scan chains, clock trunk, routed GDS with the
+  slices merged; the netlist simulations (reset, scan shift, MBIST with
+  faults) pass on it.
 
-Open (listed with reasons in `signoff/pending` where the sign-off command
-judges them):
-- Clock trees, routing, GDS and the whole sign-off run of each level.
-- The top's eight scan chains (not stitched yet).
-- Flat timing across the hierarchy, chain balance and channel checks of the
-  final layout, the scan-shift and MBIST simulations on the final netlist.
-- Coverage (90% of lines and branches) has not been run.
+Open (measured misses stand in `signoff/pending`):
+- `ipp_top` setup on the scan-input paths in func, capture and mbist
+  (-93.1 ps) and shift hold into three APB synchronizers (-24.4 ps). The
+  scan input's budget into the APB segment must be reconsidered for the
+  modes that do not shift.
+- The top's whole run was stopped in drc, which checks 255 windows one
+  after another (about three hours); drc, gatesim, clocks, sdc, constrained,
+  exceptions, parasitics, levels, goals and record were not reached on the
+  last layout.
+- Flat timing repeats the scan-input misses above.
+- The power of all-macro MBIST has not been measured against the traffic
+  workload; the power workload is the routed 80-byte traffic run.
+- RTL freeze has not been declared.
+- The slice's descriptor inputs pass by 2 to 3 ps at both setup and hold,
+  so a change near those pins can reopen them.
