@@ -135,7 +135,7 @@ delays count from the ideal clock edge. Every minimum delay is 0.
      - 25%
      - below
    * - ``scan_in``
-     - ``clk``
+     - ``pclk``
      - 20%
      -
      - below
@@ -168,10 +168,16 @@ These are the reasons for the figures above:
   period late. A quarter of the period is left for the board and the tester's
   strobe at the next rising edge.
 - A fifth of the period (1 ns in shift) is the tester's share on ``scan_in``.
-  Each chain is planned to begin with its ``pclk`` segment, but ``scan_in`` is
-  timed against ``clk``, which shifts in phase with ``pclk``. The budget then
-  holds whichever domain a chain starts in, and in the other modes a path into
-  the ``pclk`` segment is bounded like any other crossing.
+  Every chain begins with its ``pclk`` segment, so ``scan_in`` is timed
+  against ``pclk``, which shifts in phase with ``clk``. Outside shift it
+  reaches only the scan inputs of APB flops. Timed against ``clk`` there, it
+  was a crossing bounded to one core period, and the hold buffers that shift
+  needs on each scan input made it miss by 93 ps.
+- In shift mode every path from ``clk`` to ``pclk`` ends at a D input, which
+  ``scan_en`` deselects, because the chains cross only from the APB segment
+  into the core's, through lockup latches. Hold is not checked on those
+  paths in shift; setup stays timed, so each keeps its bound. Three such paths
+  into the APB synchronizers missed hold by up to 24 ps before.
 - Each chain ends in the lockup latch at the slice's ``scan_out``, which opens
   on the falling edge of ``clk``. The chip's path therefore starts half a
   period late, and the tester keeps a tenth (500 ps in shift). The tester

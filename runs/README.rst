@@ -125,3 +125,12 @@ in the files named in the first column.
      - 9 tracks
      - 0 router violations; drc not finished
      - IR drop 0.74% VDD, 0.72% VSS
+   * - ipp_top-5, scan input constraints
+     - ipp_top
+     - GDS; sign-off slack, constrained, exceptions, sdc, crossings
+     - -10.65 (func SS, far descriptor input)
+     - -20.8
+     - met
+     - 9 tracks
+     - not run
+     - flat: -49.4 setup (scan_out[5]), hold +8.6

@@ -43,11 +43,12 @@ set_output_delay {*}$tap -max [expr {0.25 * $tck_period}] [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # Scan and test controls
-# Time scan_in against clk, which shifts in phase with pclk, so that the budget holds
-# whichever domain a chain starts in. Each chain ends behind a lockup latch that opens
-# on the falling edge.
-set_input_delay {*}$core -max [expr {0.2 * $clk_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# Time scan_in against pclk, since every chain starts in the APB segment. In shift
+# pclk runs in phase with clk; outside shift scan_in reaches only the scan inputs
+# of APB flops, and timing it against clk there made it a crossing bounded to one
+# core period. Each chain ends behind a lockup latch that opens on the falling edge.
+set_input_delay {*}$apb -max [expr {0.2 * $pclk_period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max [expr {0.1 * $clk_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max [expr {0.5 * $clk_period}] [get_ports {scan_en test_mode}]
