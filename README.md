@@ -15,25 +15,26 @@ macros in all, full scan and March C- MBIST.
 
 **Status: not signed off.** `ipp_slice` passes its whole sign-off run
 (SIGNOFF PASS, runs/ipp_slice-3.rst). `ipp_top` is routed to a GDS with the
-slices merged, but its whole run was stopped in DRC and its last layout
-misses setup on the scan-input paths in the modes that do not shift
-(runs/ipp_top-4.rst), so the block as a whole is not signed off. See "Closed
+slices merged, but its whole run was stopped in DRC and it misses setup by
+10.65 ps on five far descriptor inputs (runs/ipp_top-4.rst,
+runs/ipp_top-5.rst), so the block as a whole is not signed off. See "Closed
 and open" below.
 
 ## Targets and results
 
 Slice figures are from the whole sign-off run in runs/ipp_slice-3.rst, on the
-layout that commit `5f886e8` builds. Top figures are from runs/ipp_top-4.rst
-and `make checks`, on the layout of commit `d7caa34`. Bench figures are from
+layout that commit `5f886e8` builds. Top figures are from runs/ipp_top-4.rst,
+runs/ipp_top-5.rst and `make checks`, on the layout of commit `d7caa34` with
+the constraints of commit `5499839`. Bench figures are from
 `signoff run ... --only bench` at commit `d7caa34` (CI). Every run is recorded
 under `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: whole run stopped in drc, slack fails | runs/ipp_slice-3.rst, runs/ipp_top-4.rst |
-| Core clock, 909 ps at SS, 0.63 V, 100 C, 5% OCV | setup met | slice +2.9 ps; top +85.3 ps before the scan-input buffers, -93.1 ps on 10 scan_in endpoints after | runs/ipp_slice-3.rst, runs/ipp_top-4.rst |
-| Hold at SS and FF, four modes | met | slice +2.3 ps at FF; top shift hold -24.4 ps on 3 endpoints | runs/ipp_slice-3.rst, runs/ipp_top-4.rst |
-| Flat timing across the hierarchy | met | func setup -79.6 ps at SS on scan_in paths; shift hold -30.7 ps at FF | runs/ipp_top-4.rst (`make flat`) |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: whole run stopped in drc, slack fails | runs/ipp_slice-3.rst, runs/ipp_top-4.rst, runs/ipp_top-5.rst |
+| Core clock, 909 ps at SS, 0.63 V, 100 C, 5% OCV | setup met | slice +2.9 ps; top -10.65 ps on 5 far descriptor inputs of slice 3 (review row R2) | runs/ipp_slice-3.rst, runs/ipp_top-5.rst |
+| Hold at SS and FF, four modes | met | slice +2.3 ps at FF; top met in every mode | runs/ipp_slice-3.rst, runs/ipp_top-5.rst |
+| Flat timing across the hierarchy | met | setup -49.4 ps at SS on scan_out[5] outside shift, -14.5 ps on far descriptor inputs; hold +8.6 ps at FF | runs/ipp_top-5.rst |
 | Bridged 64-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | bench |
 | Routed 80-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | bench |
 | Bridged latency | at most 13 cycles | 12 (slice), 13 (top) | bench |
@@ -93,15 +94,18 @@ Closed:
   faults) pass on it.
 
 Open (measured misses stand in `signoff/pending`):
-- `ipp_top` setup on the scan-input paths in func, capture and mbist
-  (-93.1 ps) and shift hold into three APB synchronizers (-24.4 ps). The
-  scan input's budget into the APB segment must be reconsidered for the
-  modes that do not shift.
+- `ipp_top` setup at SS on five far descriptor inputs of slice 3
+  (-10.65 ps, review row R2). The flow's own extraction reads them with
+  265 ps to spare, because it reads the top's clock tree shorter than
+  sign-off does; the flow's extraction must be brought to sign-off's before
+  the top can be closed by its own repair.
 - The top's whole run was stopped in drc, which checks 255 windows one
   after another (about three hours); drc, gatesim, clocks, sdc, constrained,
   exceptions, parasitics, levels, goals and record were not reached on the
   last layout.
-- Flat timing repeats the scan-input misses above.
+- Flat timing: -49.4 ps on `scan_out[5]` outside shift (the chain end timed
+  against its 10% budget in modes where the tester does not strobe it) and
+  -14.5 ps on the far descriptor inputs.
 - The power of all-macro MBIST has not been measured against the traffic
   workload; the power workload is the routed 80-byte traffic run.
 - RTL freeze has not been declared.
