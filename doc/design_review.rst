@@ -17,9 +17,11 @@ has the same runs but ``parity``, and adds ``resets`` (APB and TAP resets),
 ``mbist`` (MBIST in traffic, then the tables reloaded one by one to reach each
 parity error), ``registers`` and two ``mbist_fault`` runs. The project
 simulations ``recirc_depth`` and ``tck_stopped`` are in ``tests/sim``. Every
-bench run passes on the RTL (``signoff run ... --only bench``, both levels);
-the runs on the final netlist have not been made yet, so no row is closed on
-the netlist.
+bench run passes on the RTL (``signoff run ... --only bench``, both levels).
+On the final netlists, the sign-off's gate-level runs of the slice bench pass
+(the slice's whole run), and the project's netlist simulations of the reset,
+scan shift and MBIST with faults pass at the top; the top bench has not yet
+been run on the top's final netlist by the sign-off.
 
 .. list-table::
    :header-rows: 1
