@@ -38,4 +38,5 @@ checks-cases:
 	$(call check_case,python3 scripts/check_channels.py $(CHECK_CASES)/channels_wide.def --lef $(CHECK_CASES)/channels_block.lef) \
 	$(call check_case,python3 scripts/check_chains.py $(CHECK_CASES)/chains_unbalanced.v --chains 2 \
 	  --block mini_slice=$(CHECK_CASES)/chains_block.v) \
+	$(call check_case,python3 scripts/check_window.py $(CHECK_CASES)/mbist_window_late.log) \
 	exit $$status

@@ -58,7 +58,8 @@
       "+test=tablewrite",
       "+test=reset",
       "+test=parity",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",
