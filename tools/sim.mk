@@ -47,9 +47,9 @@ endef
 
 .PHONY: sim-all sim-cells sim-x-reset sim-x-reset-rtl sim-x-reset-synth sim-x-reset-netlist sim-x-reset-bad \
   sim-scan sim-scan-slice sim-scan-slice-broken sim-scan-top sim-mbist-netlist \
-  sim-tck-stopped sim-tck-stopped-assertions
+  sim-tck-stopped sim-tck-stopped-assertions sim-mbist-window
 
-sim-all: sim-x-reset sim-scan sim-mbist-netlist sim-tck-stopped
+sim-all: sim-x-reset sim-scan sim-mbist-netlist sim-tck-stopped sim-mbist-window
 
 # Kit cell models in every threshold flavour
 $(SIM_CELLS) $(SIM_BAD_CELLS) &:
@@ -142,3 +142,12 @@ sim-tck-stopped:
 
 sim-tck-stopped-assertions:
 	$(call sim_judge,$(TCK_STOPPED_RUN) --seed 1 --two-state=random:1,$(SIM_BUILD)/tck_stopped/assertions.log,BENCH PASS)
+
+# The top bench's MBIST run with the operations at the slices recorded: the
+# power window that the run prints must lie inside them
+MBIST_WINDOW_RUN = --timescale 1ns/1ps -Itb $(SIM_RTL) $(SIM_MACROS) $(SIM_RTL_CELLS) tb/ipp_top_harness.sv \
+  tests/sim/mbist_window/ipp_mbist_window_tb.sv --top ipp_mbist_window_tb +test=mbist +period_ns=0.909
+
+sim-mbist-window:
+	$(call sim_judge,$(MBIST_WINDOW_RUN),$(SIM_BUILD)/mbist_window/rtl.log,BENCH PASS)
+	python3 scripts/check_window.py $(SIM_BUILD)/mbist_window/rtl.log
