@@ -2,7 +2,11 @@
 
 LEVEL ?= ipp_slice
 RECIRC_DEPTH ?=
-NUM_CORES ?= 8
+# Layouts repeat exactly only at the thread count they were made with, and the
+# floorplan stamp holds it, so each level keeps its own
+NUM_CORES_ipp_slice = 8
+NUM_CORES_ipp_top = 4
+NUM_CORES ?= $(NUM_CORES_$(LEVEL))
 SYNTH_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 

@@ -8,7 +8,7 @@ set routed [expr {[string index $stage 0] >= 5}]
 if {$routed} {
   load_design $stage.odb 6_final.sdc
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 } else {
   load_design $stage.odb 3_place.sdc
   estimate_parasitics -placement
