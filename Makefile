@@ -10,7 +10,7 @@ NUM_CORES ?= $(NUM_CORES_$(LEVEL))
 SYNTH_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place cts route final views abstract image flat check equiv ci signoff cell-counts clean FORCE
+.PHONY: all synth floorplan place cts route final eco views abstract image flat check equiv ci signoff cell-counts clean FORCE
 all: place
 
 include tools/tools.mk
@@ -53,18 +53,21 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # The stock flow, one stage at a time, on the layout tool of tools/tools.mk
-ORFS = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(BUILD_DIR)/orfs \
+ORFS_MAKE = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -f $(FLOW_HOME)/Makefile
+ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(BUILD_DIR)/orfs \
   FLOW_BUILD=$(BUILD_DIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(DONT_USE)' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+ORFS = $(ORFS_MAKE) $(ORFS_ARGS)
+ORFS_ECO = $(ORFS_MAKE) FLOW_VARIANT=eco $(ORFS_ARGS)
 
-# Write a stage's DEF and netlist, then its timing report: $(1) stage, $(2) folder
+# Write a stage's DEF and netlist, then its timing report: $(1) stage, $(2) folder,
+# $(3) the flow's variant if not the base one
 define stage_views
 	mkdir -p $(2)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	$(or $(3),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
 	  VIEW_STAGE=$(1) VIEW_OUT=$(CURDIR)/$(2)/$(LEVEL) > /dev/null
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(1) \
+	$(or $(3),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(1) \
 	  VIEW_STAGE=$(1) VIEW_OUT=$(CURDIR)/$(2)/$(LEVEL) > /dev/null
 	python3 scripts/count_cells.py $(2)/$(LEVEL).def --slvt-limit 28
 	sed -n '1,12p' $(2)/$(LEVEL).timing.txt
@@ -102,7 +105,7 @@ cell-counts: FORCE
 # Floorplan: die, macros, pins, taps, grid and scan flops
 FLOORPLAN_INPUTS = flow/floorplan.py flow/floorplan_$(LEVEL:ipp_%=%).py flow/$(LEVEL)/config.mk \
   flow/write_views.tcl flow/report_timing.tcl flow/check_stage.tcl $(BLOCK_VIEWS_$(LEVEL)) \
-  $(filter-out $(foreach stage,place cts route final report write,flow/$(LEVEL)/$(stage)%),$(wildcard flow/$(LEVEL)/*.tcl))
+  $(filter-out $(foreach stage,place cts route final eco report write,flow/$(LEVEL)/$(stage)%),$(wildcard flow/$(LEVEL)/*.tcl))
 
 # The top places the slice by its final views once they exist, else by its abstract.
 # SLICE_VIEWS_DIR may name a copy of the final views, which the top's flow reads too.
@@ -171,8 +174,36 @@ $(BUILD)/final/$(LEVEL).def: $(STAMPS)/final.sha $(BUILD)/route/$(LEVEL).def
 	$(ORFS) do-finish $(RESULTS)/6_final.gds
 	$(call stage_views,6_final,$(BUILD)/final)
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/$(LEVEL).gds
+	cp $(RESULTS)/6_final.spef $(BUILD)/final/$(LEVEL).spef
+	cp $(RESULTS)/6_final.sdc $(BUILD)/final/$(LEVEL).sdc
 
 final: $(BUILD)/final/$(LEVEL).def
+
+# Hold ECO on the routed layout, where the level has one. Flat timing of the
+# final layout names the output ports short of ECO_HOLD_MARGIN (ps), and the
+# ECO pads them on the routed wires in a flow variant of its own, which the
+# flow then finishes as usual.
+ECO_HOLD_MARGIN = 5
+ECO_RESULTS = $(BUILD_DIR)/orfs/results/asap7/$(LEVEL)/eco
+$(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
+	@$(STAMP) $@ --files $(STAMPS)/final.sha flow/$(LEVEL)/eco.tcl flow/flat_timing.tcl \
+	  $(SLICE_VIEWS_DIR)/ipp_slice.v $(SLICE_VIEWS_DIR)/ipp_slice.spef --values "$(ECO_HOLD_MARGIN)"
+
+$(BUILD)/eco/$(LEVEL).def: $(STAMPS)/eco.sha $(BUILD)/final/$(LEVEL).def
+	rm -rf $(BUILD)/eco $(ECO_RESULTS) && mkdir -p $(BUILD)/eco $(ECO_RESULTS)
+	$(call flat_run,$(BUILD)/final,$(BUILD)/eco/flat)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FLAT_DIR=$(BUILD_DIR)/eco/flat > $(BUILD)/eco/eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	grep '^eco: ' $(BUILD)/eco/eco.log
+	$(ORFS_ECO) do-finish do-gds
+	$(call stage_views,6_final,$(BUILD)/eco,$(ORFS_ECO))
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/eco/$(LEVEL).gds
+	cp $(ECO_RESULTS)/6_final.spef $(BUILD)/eco/$(LEVEL).spef
+	cp $(ECO_RESULTS)/6_final.sdc $(BUILD)/eco/$(LEVEL).sdc
+
+eco: $(BUILD)/eco/$(LEVEL).def
 
 # Views for the level above, from the final database: the abstract, and a
 # Liberty view for each corner, written in a session with that corner alone
@@ -217,16 +248,25 @@ image: $(BUILD)/$(IMAGE_FROM)/$(LEVEL).def
 	IMAGE_LEFS="$(LEFS) $(IMAGE_LEFS_$(LEVEL))" IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/$(IMAGE_FROM)/$(LEVEL).png \
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py
 
-# Flat timing of both routed levels, a session for each mode and corner
-FLAT_OUT = build/ipp_top/flat
-flat: build/ipp_top/final/ipp_top.def build/ipp_slice/final/ipp_slice.def
-	mkdir -p $(FLAT_OUT)
+# Flat timing of both routed levels, a session for each mode and corner:
+# $(1) the top's folder of views, $(2) the output folder
+define flat_run
+	mkdir -p $(2) && rm -f $(2)/summary.txt
 	for mode in func shift capture mbist; do for corner in slow fast; do \
-	  log=$(FLAT_OUT)/$$mode.$$corner.log; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) \
+	  log=$(2)/$$mode.$$corner.log; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(2) \
+	    FLAT_TOP_DIR=$(1) FLAT_SLICE_DIR=$(SLICE_VIEWS_DIR) \
 	    $(PNR_EXE) -exit -threads $(NUM_CORES) flow/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  grep '^flat: ' $$log | tail -1; \
-	done; done | tee $(FLAT_OUT)/summary.txt
+	  grep -q '^flat: .* setup WNS' $$log || { echo "flat: no summary in $$log"; exit 1; }; \
+	  grep '^flat: .* setup WNS' $$log | tee -a $(2)/summary.txt; \
+	done; done
+endef
+
+# Flat timing of the latest top layout
+FLAT_TOP = $(firstword $(wildcard build/ipp_top/eco/ipp_top.def) build/ipp_top/final/ipp_top.def)
+FLAT_OUT = build/ipp_top/flat
+flat: $(FLAT_TOP) $(SLICE_VIEWS_DIR)/ipp_slice.def
+	$(call flat_run,$(dir $(FLAT_TOP)),$(FLAT_OUT))
 
 # Checks of the placed design against the floorplan and scan targets
 # The stage check reads each sign-off mode's constraints, which hold the test
@@ -265,7 +305,7 @@ ci:
 # Every level from a clean checkout to GDS, then sign-off
 signoff:
 	$(MAKE) LEVEL=ipp_slice final views
-	$(MAKE) LEVEL=ipp_top final
+	$(MAKE) LEVEL=ipp_top eco
 	signoff run signoff/ipp_slice.toml
 	signoff run signoff/ipp_top.toml
 

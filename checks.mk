@@ -3,7 +3,7 @@
 .PHONY: checks checks-cases
 
 # Latest built stage of a level, as a path without its extension
-CHECK_STAGES = final route cts place floorplan
+CHECK_STAGES = eco final route cts place floorplan
 latest_stage = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard build/$(1)/$(stage)/$(1).def),build/$(1)/$(stage)/$(1))))
 CHECK_SLICE = $(call latest_stage,ipp_slice)
 CHECK_TOP = $(call latest_stage,ipp_top)

@@ -5,17 +5,12 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set kit $::env(PLATFORM_DIR)/lib/NLDM
-set top_final build/ipp_top/final
-set top_spef build/ipp_top/orfs/results/asap7/ipp_top/base/6_final.spef
 
-# The slice's routed netlist and wires, from its flow or from the copy of its
-# views that the top was built with
-set slice_final build/ipp_slice/final
-set slice_spef build/ipp_slice/orfs/results/asap7/ipp_slice/base/6_final.spef
-if {[info exists ::env(SLICE_VIEWS_DIR)] && $::env(SLICE_VIEWS_DIR) ne ""} {
-  set slice_final $::env(SLICE_VIEWS_DIR)
-  set slice_spef $slice_final/ipp_slice.spef
-}
+# The routed netlists and wires of both levels, from their folders of views
+set top_final $::env(FLAT_TOP_DIR)
+set slice_final $::env(FLAT_SLICE_DIR)
+set top_spef $top_final/ipp_top.spef
+set slice_spef $slice_final/ipp_slice.spef
 puts "flat: $mode at the $corner corner"
 
 # Read the cells of the corner in three flavours, from the releases that the
@@ -87,5 +82,9 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $repo
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+# List the output ports with the least hold slack, for the top's hold ECO
+set ports $out/$mode.$corner.ports.txt
+report_checks -path_delay min -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 10 -format end -digits 1 > $ports
 puts [format "flat: %-8s %-5s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f ps" \
   $mode $corner $setup $setup_tns $hold $hold_tns]

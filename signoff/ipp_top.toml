@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/ipp_top/synth/ipp_top.v"
-def = "build/ipp_top/final/ipp_top.def"
-gds = "build/ipp_top/final/ipp_top.gds"
+def = "build/ipp_top/eco/ipp_top.def"
+gds = "build/ipp_top/eco/ipp_top.gds"
 
 # Modes, the first is the main one
 [[mode]]
@@ -71,6 +71,12 @@ load_ff = 5.0
 [vars]
 slice_views = "build/ipp_slice/final"
 slice_report = "build/signoff/ipp_slice/report.json"
+# Power workload: the run and its window. Full-rate routed 80-byte traffic is
+# heavier than all-macro MBIST (test=mbist from mbist_window_start_ns to
+# mbist_window_end_ns), which is measured by setting these with -D.
+power_run = "test=workload"
+power_from = "traffic_start_ns"
+power_to = "traffic_end_ns"
 
 [[macro]]
 name = "ipp_slice"
@@ -144,10 +150,12 @@ from = ["u_mbist_sequencer.any_fail", "u_mbist_sequencer.fail_flags", "u_mbist_s
 to = ["u_tap.data_shift"]
 reason = "MBIST results, held from done until the next core reset"
 
-# Power on the routed 80-byte workload, fed at the M9 straps under each bump.
+# Power on that workload, fed at the M9 straps under each bump.
 # The feed points are those that flow/floorplan_top.py writes for the current floorplan.
 [power]
-workload = "test=workload"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 sources.VDD = [
   ["M9", 22.94, 24.065], ["M9", 29.42, 24.065], ["M9", 22.94, 124.065], ["M9", 29.42, 124.065],
   ["M9", 22.94, 224.065], ["M9", 29.42, 224.065], ["M9", 68.3, 74.065], ["M9", 74.78, 74.065],
