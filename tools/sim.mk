@@ -16,11 +16,12 @@ SIM_BAD_CELLS = $(SIM_BUILD)/cells/asap7_cells_bad_dff.v
 SIM_NETLIST_OPTIONS = --timescale 1ns/1ps -nospecify
 TAP_START = tests/sim/netlist/ipp_tap_start.sv
 
-# Netlists: the final one of each level once it exists, else the synthesized one
+# Netlists: the final one of each level once it exists (the top's after its hold ECO),
+# else the synthesized one
 SLICE_SYNTH = build/ipp_slice/synth/ipp_slice.v
 TOP_SYNTH = build/ipp_top/synth/ipp_top.v
 SLICE_FINAL = build/ipp_slice/final/ipp_slice.v
-TOP_FINAL = build/ipp_top/final/ipp_top.v
+TOP_FINAL = build/ipp_top/eco/ipp_top.v
 SLICE_NETLIST ?= $(firstword $(wildcard $(SLICE_FINAL)) $(SLICE_SYNTH))
 TOP_NETLIST ?= $(firstword $(wildcard $(TOP_FINAL)) $(TOP_SYNTH))
 
