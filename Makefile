@@ -179,24 +179,38 @@ $(BUILD)/final/$(LEVEL).def: $(STAMPS)/final.sha $(BUILD)/route/$(LEVEL).def
 
 final: $(BUILD)/final/$(LEVEL).def
 
-# Hold ECO on the routed layout, where the level has one. Flat timing of the
-# final layout names the output ports short of ECO_HOLD_MARGIN (ps), and the
-# ECO pads them on the routed wires in a flow variant of its own, which the
-# flow then finishes as usual.
-ECO_HOLD_MARGIN = 5
+# Timing ECO on the routed layout, where the level has one, in a flow variant
+# of its own that the flow then finishes as usual. It delays the slices' trunk
+# by ECO_TRUNK_DELAYS buffers, repairs setup to ECO_SETUP_MARGIN (ps), pads
+# the output ports that flat timing of the final layout finds short of
+# ECO_HOLD_MARGIN (ps), and then pads hold in shift mode to
+# ECO_SHIFT_HOLD_MARGIN (ps). The reasons for each figure are in the run
+# record of the top's ECO.
+# The port margin is 5 ps plus the 19 ps by which the trunk delay moves the
+# flat timing's reference at FF, because the ports are chosen from the flat
+# timing before the delay. The shift margin covers the 12 ps by which the
+# flow reads the crossings' hold in shift mode more kindly than sign-off.
+ECO_HOLD_MARGIN = 25
+ECO_SETUP_MARGIN = 10
+ECO_TRUNK_DELAYS = 2
+ECO_SHIFT_HOLD_MARGIN = 15
 ECO_RESULTS = $(BUILD_DIR)/orfs/results/asap7/$(LEVEL)/eco
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
-	@$(STAMP) $@ --files $(STAMPS)/final.sha flow/$(LEVEL)/eco.tcl flow/flat_timing.tcl \
-	  $(SLICE_VIEWS_DIR)/ipp_slice.v $(SLICE_VIEWS_DIR)/ipp_slice.spef --values "$(ECO_HOLD_MARGIN)"
+	@$(STAMP) $@ --files $(STAMPS)/final.sha $(wildcard flow/$(LEVEL)/eco*.tcl) flow/flat_timing.tcl \
+	  $(SLICE_VIEWS_DIR)/ipp_slice.v $(SLICE_VIEWS_DIR)/ipp_slice.spef --values "$(ECO_HOLD_MARGIN)" "$(ECO_SETUP_MARGIN)" "$(ECO_TRUNK_DELAYS)" "$(ECO_SHIFT_HOLD_MARGIN)"
 
 $(BUILD)/eco/$(LEVEL).def: $(STAMPS)/eco.sha $(BUILD)/final/$(LEVEL).def
 	rm -rf $(BUILD)/eco $(ECO_RESULTS) && mkdir -p $(BUILD)/eco $(ECO_RESULTS)
 	$(call flat_run,$(BUILD)/final,$(BUILD)/eco/flat)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FLAT_DIR=$(BUILD_DIR)/eco/flat > $(BUILD)/eco/eco.log 2>&1 \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_TRUNK_DELAYS=$(ECO_TRUNK_DELAYS) ECO_FLAT_DIR=$(BUILD_DIR)/eco/flat > $(BUILD)/eco/eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
-	grep '^eco: ' $(BUILD)/eco/eco.log
+	touch $(ECO_RESULTS)/eco_none.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift \
+	  ECO_SHIFT_SDC=$(CURDIR)/constraints/$(LEVEL)/shift.sdc ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
+	  > $(BUILD)/eco/eco_shift.log 2>&1 || { tail -20 $(BUILD)/eco/eco_shift.log; exit 1; }
+	grep -h '^eco: ' $(BUILD)/eco/eco.log $(BUILD)/eco/eco_shift.log
 	$(ORFS_ECO) do-finish do-gds
 	$(call stage_views,6_final,$(BUILD)/eco,$(ORFS_ECO))
 	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/eco/$(LEVEL).gds

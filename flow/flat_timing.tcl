@@ -85,6 +85,6 @@ report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -dig
 # List the output ports with the least hold slack, for the top's hold ECO
 set ports $out/$mode.$corner.ports.txt
 report_checks -path_delay min -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max 10 -format end -digits 1 > $ports
+  -slack_max 30 -format end -digits 1 > $ports
 puts [format "flat: %-8s %-5s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f ps" \
   $mode $corner $setup $setup_tns $hold $hold_tns]

@@ -1,4 +1,4 @@
-# Hold ECO on the routed top
+# Timing ECO on the routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -43,14 +43,36 @@ set core [at_mean_arrival clk]
 dict for {port need} $shortfall {
   set_output_delay {*}$core -min [expr {-([hold_slack $port] + $need)}] [get_ports $port]
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_checks -path_delay min -to [get_ports [dict keys $shortfall]] -group_path_count 5 -format end -digits 1
+puts "eco: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps before repair"
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
 
-# Repair hold on the routed wires, with the fillers out of the way
+# Delay the slices' clock at the spine on the routed trunk. Sign-off counts
+# the port budgets from the mean arrival at the top's registers, and the
+# clock paths of the top's registers and of the slices part at the clock pin,
+# so the 5% derates cost both directions of a slice port path. The far
+# descriptor inputs need that time more than the slices' ready outputs do.
 remove_fillers
+global_route -start_incremental
+set spine [[ord::get_db_block] findInst clock_trunk_spine]
+lassign [$spine getLocation] spine_x spine_y
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+unset_dont_touch [get_cells clock_trunk_spine]
+for {set index 0} {$index < $::env(ECO_TRUNK_DELAYS)} {incr index} {
+  set delay [insert_buffer -buffer_cell $::env(TOP_TRUNK_BUFFER) -load_pins [get_pins clock_trunk_spine/A] \
+    -location [list [expr {double($spine_x) / $dbu}] [expr {double($spine_y) / $dbu}]] \
+    -buffer_name clock_trunk_spine_eco -net_name clock_trunk_spine_eco_net]
+  set_dont_touch $delay
+}
+set_dont_touch [get_cells clock_trunk_spine]
+detailed_placement
+global_route -end_incremental
+puts "eco: [llength [get_cells -quiet clock_trunk_spine_eco*]] delay buffers ahead of the slices' trunk at the spine"
+
+# Repair setup and hold on the routed wires. Slews into the slice pins
+# already meet sign-off's limits, and mending them here cost setup, so
+# repair_design is left out.
 repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" -skip_design \
-  -hold_margin 1 -rounds 3
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin 1 -rounds 6
 
 # Fill the rows again and report the ports
 filler_placement $::env(FILL_CELLS)
@@ -59,7 +81,11 @@ check_placement
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay min -to [get_ports [dict keys $shortfall]] -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+if {[dict size $shortfall]} {
+  report_checks -path_delay min -to [get_ports [dict keys $shortfall]] -group_path_count 5 -format end -digits 1
+}
+puts "eco: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps after repair"
 puts "eco: [llength [get_cells -quiet hold*]] hold cells by name after repair"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -21,9 +21,10 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset \
   -spacing $mesh_spacing -starts_with POWER
 
-# Vias: the stock cut pitch breaks V6 and V8 spacing, so both are set wider
+# Vias: the stock cut pitch puts V6 cuts 34 nm apart and V8 cuts too close,
+# against 45 nm for V6, so both are set wider
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
