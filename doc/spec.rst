@@ -19,6 +19,10 @@ What you see at the ports and registers is given in the interface document
 gives the design behind those ports. Where the two differ, the interface
 document holds.
 
+The RTL is frozen at commit ``ecb0b15``, the last that changed ``rtl/``. A
+later RTL change needs a reason from a sign-off report, a review row or a
+failing test, and is listed in the review table with that reason.
+
 Normal operation
 ----------------
 
@@ -747,6 +751,14 @@ and then along the spine to the eight slice clock pins at equal lengths. The
 port registers must lie within 30 ps of their mean clock arrival, because the
 port budgets count from that mean.
 
+The top's own registers and the slices' trunk part at the clock pin, so the
+5% derates act on both clock paths whole at every slice port. Two buffers
+ahead of the trunk's spine buffer, added on the routed layout, set the
+slices' clock about 40 ps later at SS than a level tree would. That moves
+time from the slices' ready outputs, which have it to spare, to the
+descriptor inputs of the far slices, which carry the longest wires from the
+west edge.
+
 Power grid and bumps
 --------------------
 
@@ -759,7 +771,10 @@ alternating, about 11 x 5 = 55 in all.
 For IR analysis each active macro is taken at 3 mW. MBIST runs all 64 at once,
 which puts 192 mW in the macros (24 mW a slice). The power workload is the
 heavier of full-rate all-routed 80-byte traffic and all-macro MBIST, each
-measured.
+measured. Traffic is the heavier: 57.07 mW against 54.86 mW in a slice, and
+18.2 mW against 15.3 mW in the top's own logic. The macros' Liberty puts
+about 6.1 mW in each macro in both workloads, twice the figure above, so the
+measured power is the one that IR analysis uses.
 
 Budgets
 -------
