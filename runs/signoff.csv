@@ -1,6 +1,8 @@
 name,figure,value
 ipp_slice,bench_bridged64_line_rate_pct,100
 ipp_slice,bench_bridged_latency_cycles,12
+ipp_slice,bench_mbist_window_end_ns,3185.59
+ipp_slice,bench_mbist_window_start_ns,109.535
 ipp_slice,bench_routed80_line_rate_pct,100
 ipp_slice,bench_routed_latency_cycles,22
 ipp_slice,bench_traffic_end_ns,4340
@@ -12,8 +14,29 @@ ipp_slice,excepted_endpoints,0
 ipp_slice,exceptions,8
 ipp_slice,hold_slack_ns,0.002258
 ipp_slice,period_ns,0.909
-ipp_slice,power_mw,56.8602
+ipp_slice,power_mw,57.0733
 ipp_slice,setup_slack_ns,0.002868
 ipp_slice,synth_cells,9894
 ipp_slice,timed_endpoints,36416
 ipp_slice,wire_length_um,96070.5
+ipp_top,bench_bridged64_line_rate_pct,100
+ipp_top,bench_bridged_latency_cycles,13
+ipp_top,bench_mbist_window_end_ns,14223.9
+ipp_top,bench_mbist_window_start_ns,12223.9
+ipp_top,bench_routed80_line_rate_pct,100
+ipp_top,bench_routed_latency_cycles,23
+ipp_top,bench_traffic_end_ns,11210.2
+ipp_top,bench_traffic_start_ns,7191.6
+ipp_top,cell_area_um2,3826.01
+ipp_top,core_area_um2,122756
+ipp_top,die_area_um2,124370
+ipp_top,excepted_endpoints,1491
+ipp_top,exceptions,17
+ipp_top,hold_slack_ns,0.008311
+ipp_top,max_delays_ns,0.909
+ipp_top,period_ns,0.909
+ipp_top,power_mw,474.596
+ipp_top,setup_slack_ns,0.003361
+ipp_top,synth_cells,11849
+ipp_top,timed_endpoints,36982
+ipp_top,wire_length_um,601622
