@@ -4,8 +4,10 @@
 SYNTH_EXE = gatesyn
 synth_run = $(SYNTH_EXE) $(CURDIR)/tools/synth.tcl
 
-# Place and route: the stock flow runs on this binary in place of OpenROAD
+# Place and route: the stock flow runs on this binary in place of OpenROAD,
+# and the layout scripts reach its own commands through these hooks
 PNR_EXE = /usr/local/bin/laypnr
+export PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
 
 # Simulation
 SIM_EXE = poppy
