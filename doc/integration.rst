@@ -226,7 +226,9 @@ The block is to be signed off in all four modes at the SS corner (0.63 V,
 Hand-off
 --------
 
-No hand-off view has been produced yet. Every item below is planned.
+The Makefile builds the views below from a clean checkout
+(``make LEVEL=ipp_slice final views``, then ``make LEVEL=ipp_top eco``); they
+land under ``build/`` and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -236,32 +238,36 @@ No hand-off view has been produced yet. Every item below is planned.
      - Status
    * - GDS
      - ``ipp_top`` with the eight ``ipp_slice`` instances merged
-     - planned
+       (``build/ipp_top/eco/ipp_top.gds``)
+     - built
    * - LEF
      - abstract of ``ipp_top``
-     - planned
+     - not built yet; the slice's abstract is built
    * - Liberty
      - timing view of ``ipp_top``, one for each corner (SS, FF)
-     - planned
+     - not built yet; the slice's views for SS, FF and TT are built
    * - netlist
      - final Verilog netlist of ``ipp_top`` and ``ipp_slice``
-     - planned
+     - built
    * - SPEF
-     - parasitics of both levels, one for each corner
-     - planned
+     - parasitics of both levels; the kit has one set of extraction rules,
+       so one file serves every corner
+     - built
    * - SDC
-     - constraints for each mode (func, shift, capture, mbist)
-     - planned
+     - constraints for each mode (func, shift, capture, mbist), in
+       ``constraints/``
+     - committed
    * - scan description
-     - order, length and polarity of each chain
-     - planned
+     - order, length and polarity of each chain, as ``make checks`` and
+       ``make sim-scan`` print them
+     - printed, no file of its own yet
    * - simulations
      - scan shift through every chain and MBIST with forced faults, both on
-       the final netlist
-     - planned
+       the final netlist (``make sim-all``)
+     - pass
    * - spine pin order
      - order of the slice's pins on its spine edge
-     - planned
+     - in the slice's LEF, no list of its own yet
    * - sign-off reports
-     - the sign-off run of each level
-     - planned
+     - the whole sign-off run of each level, with excerpts under ``runs/``
+     - the slice passes; the top passes every check but IR drop

@@ -157,7 +157,9 @@ def plan(args, rest):
         if nets != {"VDD", "VSS"}:
             raise SystemExit(f"floorplan: the {name} holds M7 straps of {sorted(nets) or 'no net'} only")
 
-    # Bumps, and a feed point on every M9 strap of the bump's net under its pad
+    # Bumps, and feed points on every M9 strap of the bump's net under its pad,
+    # every 2 um along the strap's overlap with the pad, which feeds the strap
+    # over that length and not at one point
     columns_b = int((die_w - BUMP_PAD) // BUMP_PITCH) + 1
     rows_b = int((die_h - BUMP_PAD) // BUMP_PITCH) + 1
     bump_x0 = (die_w - (columns_b - 1) * BUMP_PITCH) / 2
@@ -175,7 +177,10 @@ def plan(args, rest):
             for k in range(first, first + int(BUMP_PAD / MESH_PITCH) + 3):
                 centre = core[0] + mesh_offset + shift + k * MESH_PITCH + MESH_WIDTH / 2
                 if abs(centre - bx) <= BUMP_PAD / 2 and core[0] <= centre <= core[2]:
-                    sources[net].append([round(centre, 3), round(by, 3)])
+                    for step in range(-3, 5):
+                        y = by + 2.0 * step - 1.0
+                        if core[1] <= y <= core[3]:
+                            sources[net].append([round(centre, 3), round(y, 3)])
 
     # Feed points for the sign-off configuration and the flow's own drop analysis
     out = Path(args.out)

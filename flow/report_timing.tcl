@@ -1,17 +1,17 @@
 # Stage timing report
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PNR_HOOKS)
 load_design $::env(VIEW_STAGE).odb $::env(VIEW_STAGE).sdc
 
 # Estimate wires from placement on, extract them once routed, and
-# propagate clocks from the tree on. Extraction annotates timing only with
-# -for_timing.
+# propagate clocks from the tree on
 set stage [string index $::env(VIEW_STAGE) 0]
 if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 if {$stage >= 5} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_wires $::env(RCX_RULES)
 } elseif {$stage >= 3} {
   estimate_parasitics -placement
 }

@@ -134,3 +134,39 @@ in the files named in the first column.
      - 9 tracks
      - not run
      - flat: -49.4 setup (scan_out[5]), hold +8.6
+   * - ipp_slice-4, clean rebuild
+     - ipp_slice
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +2.9 (SS)
+     - 0
+     - +2.3 (FF)
+     - 2 gcell edges
+     - 0 (13,952 stock markers not judged)
+     - power 57.07 mW (traffic window)
+   * - power, traffic against MBIST
+     - both
+     - sign-off power on the final netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice 57.07 / 54.86 mW, top's own 18.2 / 15.3 mW
+   * - ipp_top-6, grid vias and timing ECO
+     - ipp_top
+     - GDS after the ECO; sign-off slack and electrical
+     - +3.4 (func SS)
+     - 0
+     - +8.3
+     - not read
+     - V6 spacing fixed
+     - flat: setup -16.3, hold +6.0
+   * - ipp_top-7, whole runs
+     - ipp_top
+     - GDS, whole sign-off: every check but ir passes
+     - +3.4 (func SS)
+     - 0
+     - +8.3
+     - not read
+     - 0 (436,058 stock markers not judged)
+     - IR drop 4.36% VDD, 3.94% VSS (limit 1.8%)

@@ -27,7 +27,7 @@ hold at every corner by up to 7.3 ps while setup at SS had 24 to 32 ps on
 the same paths. Two things kept the repair from them. After global routing
 the stock step repairs setup and hold together, and its hold buffers were
 taken back whenever the output paths' setup, which the flow reads a few ps
-worse than sign-off, ended no better (RSZ-9930). And the hold repair alone
+worse than sign-off, ended no better. And the hold repair alone
 would not pad an end whose setup slack it could not keep with margin.
 
 The clock-tree hook now repairs setup and then hold in separate calls. A new

@@ -12,10 +12,10 @@ The first global route overflowed by 1,842 tracks, 1,666 of them in the
 south strip between x = 200 and 250 um, where the APB and TAP logic, their
 85 pins at a pitch of 0.192 um and the south row's descriptor and decision
 buses meet. Every overflowing gcell edge still had free tracks against the
-platform's quarter taken off each layer::
-
-   [INFO GRT-9010] 1389 gcell edges exceed the adjusted capacity by 1842 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (240.5, 3.4) (242.8, 5.7) um: 113% of what detailed routing can fill
+platform's quarter taken off each layer. The global router reported 1,389
+gcell edges over the adjusted capacity by 1,842 tracks, every one with free
+tracks left, and its tightest area, at (240.5, 3.4) to (242.8, 5.7) um, at
+113% of what detailed routing can fill.
 
 The detours slowed the far descriptors, and the repair after global routing
 left setup at -271.2 ps (``dsc_data[1015]`` to ``u_slice7/dsc_data[119]``)

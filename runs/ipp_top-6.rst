@@ -10,9 +10,10 @@ slice's final LEF now sizes it.
 Routed stages were timed without wires
 --------------------------------------
 
-The router's ``extract_parasitics`` annotates timing only with
-``-for_timing``. The stage reports and the top's port report called it
-without, so every routed stage was timed with no wires at all. That, and not
+The layout tool's extraction annotates timing only when it is asked to
+(see Tools, Notes), and the stage reports and the top's port report did
+not ask, so every routed stage was timed with no wires at all. Both now call
+the hook in tools/ that does. That, and not
 the extraction rules, is why the flow's figures after routing stood far from
 sign-off's: ``ipp_top-3`` read the top's registers at 291 ps where sign-off
 read 528 ps. The flow uses the same rules and via resistances as sign-off

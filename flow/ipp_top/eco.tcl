@@ -1,12 +1,13 @@
 # Timing ECO on the routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PNR_HOOKS)
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires, then read the layout constraints again, so that
 # the port budgets count from the routed tree
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_wires $::env(RCX_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
@@ -68,17 +69,16 @@ detailed_placement
 global_route -end_incremental
 puts "eco: [llength [get_cells -quiet clock_trunk_spine_eco*]] delay buffers ahead of the slices' trunk at the spine"
 
-# Repair setup and hold on the routed wires. Slews into the slice pins
-# already meet sign-off's limits, and mending them here cost setup, so
-# repair_design is left out.
-repair_routed_timing -extract_args "-ext_model_file $::env(RCX_RULES)" -skip_design \
-  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin 1 -rounds 6
+# Repair setup and hold on the routed wires. The repair leaves slews alone:
+# those into the slice pins already meet sign-off's limits, and mending them
+# here cost setup.
+repair_routed $::env(RCX_RULES) $::env(ECO_SETUP_MARGIN) 1 6
 
 # Fill the rows again and report the ports
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_wires $::env(RCX_RULES)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1

@@ -1,6 +1,7 @@
 # Port path timing of the placed or routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PNR_HOOKS)
 set stage [expr {[info exists ::env(TOP_REPORT_STAGE)] ? $::env(TOP_REPORT_STAGE) : "3_5_place_dp"}]
 set routed [expr {[string index $stage 0] >= 5}]
 
@@ -8,7 +9,7 @@ set routed [expr {[string index $stage 0] >= 5}]
 if {$routed} {
   load_design $stage.odb 6_final.sdc
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_wires $::env(RCX_RULES)
 } else {
   load_design $stage.odb 3_place.sdc
   estimate_parasitics -placement
