@@ -272,7 +272,7 @@ define flat_run
 	    FLAT_TOP_DIR=$(1) FLAT_SLICE_DIR=$(SLICE_VIEWS_DIR) \
 	    $(PNR_EXE) -exit -threads $(NUM_CORES) flow/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -q '^flat: .* setup WNS' $$log || { echo "flat: no summary in $$log"; exit 1; }; \
-	  grep '^flat: .* setup WNS' $$log | tee -a $(2)/summary.txt; \
+	  grep '^flat: .* setup WNS' $$log | tail -1 | tee -a $(2)/summary.txt; \
 	done; done
 endef
 
