@@ -163,10 +163,10 @@ in the files named in the first column.
      - flat: setup -16.3, hold +6.0
    * - ipp_top-7, whole runs
      - ipp_top
-     - GDS, whole sign-off: every check but ir passes
+     - GDS, whole sign-off: SIGNOFF OPEN, every check but ir passes
      - +3.4 (func SS)
      - 0
      - +8.3
      - not read
      - 0 (436,058 stock markers not judged)
-     - IR drop 4.36% VDD, 3.94% VSS (limit 1.8%)
+     - IR drop 3.22% VDD, 2.68% VSS (limit 1.8%)

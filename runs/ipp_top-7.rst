@@ -7,6 +7,7 @@ the slice's views from its build and the slice's passing run of
 
    signoff run signoff/ipp_top.toml -j 14 --record    (first run, 37 minutes)
    signoff run signoff/ipp_top.toml -j 14             (second run, with the IR row pending)
+   signoff run signoff/ipp_top.toml -j 14             (third run, the top rebuilt from commit ecc3570, 35 minutes)
 
 At 14 cores drc checks its 255 windows side by side (37 minutes for the
 whole run, of which drc took the last 21), where the run of ``ipp_top-4``
@@ -23,7 +24,23 @@ First run::
    PASS  levels       1 of 1 items passed
    SIGNOFF FAIL ipp_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every other check passed: lock, design, bench, coverage, mutants, gatesim,
+Second run, with the drop listed in ``signoff/pending``::
+
+   PASS  record       23 of 23 items passed
+   SIGNOFF OPEN ipp_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures lie within 2% of the first run's in ``runs/signoff.csv``, so the
+layout and the runs repeat. The third run is on the top rebuilt from the
+files of commit ``ecc3570``, whose floorplan feeds each supply along the
+bump pads (below); its final layout and ECO repeated the earlier ones::
+
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 3.2181 % (at most 1.8), 22.5 mV at u_slice1 (188.634, 177.933)
+         fail drop/VSS: 2.6751 % (at most 1.8), 18.7 mV at u_slice6 (309.594, 67.743)
+   PASS  record       23 of 23 items passed
+   SIGNOFF OPEN ipp_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+In each run every other check passed: lock, design, bench, coverage, mutants, gatesim,
 size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
 power, lvs, corners, parasitics, electrical, sdc, constrained, exceptions
 and goals. drc ran on 255 of the die's 1,275 windows; 436,058 markers lie in
@@ -41,8 +58,10 @@ by layer puts most of the loss in the M8 and M9 mesh (1.6 um straps at a
 pitch of 6.48 um for the pair), M8 first, then M7 and the V6 cuts onto the
 slices' pins.
 
-Two probes, on copies of the layout's DEF with a configuration of their own
-(``--only power,ir``), measured how far simple changes go:
+Probes on copies of the layout's DEF with a configuration of their own
+(``--only power,ir``) measured how far changes to the feed and the grid go.
+The floorplan now writes the second row's feed points, which the third run
+confirmed:
 
 .. list-table::
    :header-rows: 1
@@ -59,11 +78,16 @@ Two probes, on copies of the layout's DEF with a configuration of their own
    * - the same, with M8 and M9 straps widened to 2.7 um
      - 2.56%
      - 2.12%
+   * - the same, with M7 straps also widened to 1.6 um
+     - 2.41%
+     - 1.97%
 
-Neither reaches the specification's 1.8%, so the item stays open in
-``signoff/pending``. Closing it needs a denser upper grid, with M7 straps
-widened over the slices, where the top routes few signals, and the bump pad
-and feed model taken from the package's data. The change of the V6 pitch in
+None reaches the specification's 1.8%, so the item stays open in
+``signoff/pending``. Widening the grid is not enough at this power density
+(about 3.8 W/mm2, of which the SRAMs draw 83%, at 6.1 mW a macro by their
+Liberty where the specification assumes 3 mW). Closing it needs the
+package's side, a denser bump plan or a thick redistribution layer over M9,
+or less power. The change of the V6 pitch in
 ``ipp_top-6`` moved placement, and the far descriptor inputs pass sign-off
 by only 3.4 ps, so the timing ECO must be run and judged again with any
 change to the grid.
