@@ -37,10 +37,10 @@ those layouts.
 | Core clock, 909 ps at SS, 0.63 V, 100 C, 5% OCV | setup met | slice +2.9 ps; top +3.4 ps, every mode | runs/ipp_slice-4.rst, runs/ipp_top-7.rst |
 | Hold at SS and FF, four modes | met | slice +2.3 ps at FF; top +8.3 ps | runs/ipp_slice-4.rst, runs/ipp_top-7.rst |
 | Flat timing across the hierarchy, four modes | met | setup -16.3 ps at SS in func, capture and mbist (far descriptor inputs), +658 ps in shift; hold +6.0 ps at FF, +25.5 ps at SS | runs/ipp_top-6.rst |
-| Bridged 64-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | bench |
-| Routed 80-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | bench |
-| Bridged latency | at most 13 cycles | 12 (slice), 13 (top) | bench |
-| Routed latency | at most 26 cycles | 22 (slice), 23 (top) | bench |
+| Bridged 64-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | whole runs, bench |
+| Routed 80-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | whole runs, bench |
+| Bridged latency | at most 13 cycles | 12 (slice), 13 (top) | whole runs, bench |
+| Routed latency | at most 26 cycles | 22 (slice), 23 (top) | whole runs, bench |
 | Slice cells | 24,000 planned, ceiling 48,000 | 9,894 at synthesis; 13,540 routed | runs/slice-depth.rst, `make checks` |
 | Top's own cells | 15,000 planned, ceiling 30,000 | 11,849 at synthesis; 29,951 routed with port, hold and ECO buffers | `make checks` |
 | Starting slice utilization | 56% | 56.1% at the floorplan; 78.0% routed, macros included | runs/ipp_slice-4.rst |
@@ -92,7 +92,8 @@ Closed:
   and integration notes. RTL frozen at commit `ecb0b15`: a later RTL change
   needs a reason from a report, a review row or a failing test.
 - Reference model, generated cases, both benches and the project
-  simulations; CI (`make ci`) passes from a clean clone.
+  simulations; CI (`make ci`) passed from a clean clone with an empty HOME
+  in 8 min 48 s at commit `d973ef8`.
 - `ipp_slice`: routed, GDS, Liberty views per corner, whole sign-off run
   SIGNOFF PASS, repeated exactly from a clean checkout.
 - `ipp_top`: eight balanced scan chains, clock trunk, routed GDS with the
