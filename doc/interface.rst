@@ -62,6 +62,11 @@ a high ``dsc_ready`` grants the next edge to the parser, which cannot buffer.
    * - 7:0
      - reserved, ignored
 
+Each MAC field holds its address with the first octet, the one sent first on
+the wire, in the top eight bits (destination MAC bits 107:100, source MAC bits
+59:52). The group bit of an address is the least significant bit of its first
+octet, so the source MAC's group bit is descriptor bit 52 (MAC bit 40).
+
 Decision port
 -------------
 
@@ -137,6 +142,9 @@ carries the action, reason, way, ingress port and L3 hints, and zeros in bits
    * - 6
      - drop
      - transit bridge domain's VNI differs from the interface's L3 VNI
+   * - 7
+     - drop
+     - source MAC is a group address (from release 1.1)
    * - 8
      - error
      - parity error in any of the four port-VLAN ways read
@@ -165,6 +173,15 @@ applies gives the decision.
 2. Way w matches when its valid bit is set and its port and VLAN equal the
    descriptor's. With no match the decision is drop 1. With several, the
    lowest way wins.
+
+   From release 1.1, a descriptor that passes rule 2 and whose source MAC has
+   its group bit set gives drop 7, whatever the bridge-domain, gateway and
+   interface entries hold. A source address must be an individual address
+   (IEEE 802.3, MAC frame format, Source Address field). Such a descriptor
+   never recirculates. Its bridge-domain entry is still read, and the result
+   is ignored. Second passes and table-write passes are not affected by this
+   rule.
+
 3. The bridge-domain entry of the matching way is read. A parity error in
    either half gives error 9. An invalid entry gives drop 2.
 4. When the entry's IRB enable is clear, the packet is bridged.
