@@ -32,7 +32,7 @@ checks:
 	$(call check_run,python3 scripts/check_channels.py $(CHECK_TOP).def --lef $(CHECK_SLICE_LEF)) \
 	$(call check_run,python3 scripts/check_chains.py $(CHECK_SLICE).v --chains 1) \
 	$(call check_run,python3 scripts/check_chains.py $(CHECK_TOP).v --chains 8 --block ipp_slice=$(CHECK_SLICE).v) \
-	$(call check_run,python3 scripts/splice_sources.py build/ipp_top/floorplan/supply_sources.toml signoff/ipp_top.toml --check) \
+	$(call check_run,python3 scripts/splice_sources.py build/ipp_top/floorplan/supply_sources.toml signoff/ipp_top.common.toml --check) \
 	$(call check_run,python3 scripts/check_port_skew.py $(FLAT_OUT)/func.slow.port_registers.txt $(FLAT_OUT)/func.fast.port_registers.txt) \
 	$(call check_run,python3 scripts/check_ir_budget.py build/signoff/ipp_top/report.json build/signoff/ipp_slice/report.json) \
 	$(call check_run,$(spine_current)) \
