@@ -251,11 +251,16 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/$(ABSTRACT_FROM)/$(LEVEL).def
 
 abstract: $(BUILD)/abstract/$(LEVEL).lef
 
-# Picture of the latest stage asked for; the top's shows the slices by their abstract
+# Picture of the latest stage asked for. The top's shows the slices by their
+# abstract, framed and named, with the M8 and M9 supply mesh hidden, and
+# leaves fill, decap and tap cells unoutlined so that its own logic shows.
 IMAGE_FROM ?= place
+IMAGE_PNG ?= $(BUILD)/$(IMAGE_FROM)/$(LEVEL).png
 IMAGE_LEFS_ipp_top = $(abspath $(filter %.lef,$(BLOCK_VIEWS_ipp_top)))
+IMAGE_SETTINGS_ipp_top = IMAGE_HIDE="M8 V7 M9 V8" IMAGE_BLOCKS=ipp_slice \
+  IMAGE_UNOUTLINED="FILLER DECAP TAPCELL" IMAGE_WIDTH=1000 IMAGE_HEIGHT=540
 image: $(BUILD)/$(IMAGE_FROM)/$(LEVEL).def
-	IMAGE_LEFS="$(LEFS) $(IMAGE_LEFS_$(LEVEL))" IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/$(IMAGE_FROM)/$(LEVEL).png \
+	$(IMAGE_SETTINGS_$(LEVEL)) IMAGE_LEFS="$(LEFS) $(IMAGE_LEFS_$(LEVEL))" IMAGE_DEF=$< IMAGE_PNG=$(IMAGE_PNG) \
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py
 
 # Flat timing of both routed levels, a session for each mode and corner:
