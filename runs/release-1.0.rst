@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``54fe74b`` (tag ``v1.0``). It was built and signed off
-from a clean clone of that commit with an empty build folder::
+Release 1.0 is commit ``54fe74b``. It was built and signed off from a clean
+clone of that commit with an empty build folder::
 
    git clone ... && cd ... && make signoff SIGNOFF_ARGS="--release -j 14"
 

@@ -13,10 +13,15 @@ macros in all, full scan and March C- MBIST.
 
 ![ipp_top routed: eight slices in two rows about the spine](runs/ipp_top.png)
 
-**Status: signed off, release 1.0.** Release 1.0 is commit `54fe74b`
-(tag `v1.0`): `make signoff SIGNOFF_ARGS="--release -j 14"` from a clean
-clone built both levels to GDS and gave SIGNOFF PASS at both with the
-release bars, with no pending item, and the project's own checks passed:
+The picture shows the top's final layout with the M8 and M9 supply mesh
+hidden and each slice framed and named. The top's own cells are outlined in
+green, except fill, decap and tap cells
+(`make LEVEL=ipp_top IMAGE_FROM=eco IMAGE_PNG=runs/ipp_top.png image`).
+
+**Status: signed off, release 1.0.** Release 1.0 is commit `54fe74b`:
+`make signoff SIGNOFF_ARGS="--release -j 14"` from a clean clone built both
+levels to GDS and gave SIGNOFF PASS at both with the release bars, with no
+pending item, and the project's own checks passed:
 flat timing across both levels, the port registers' skew, the combined IR
 drop, scan chains, channels, SLVT share, the netlist simulations and the
 shift hold proof (runs/release-1.0.rst). RTL is frozen at commit `ecb0b15`.
