@@ -18,7 +18,8 @@ spine_compare = python3 scripts/spine_pins.py --lef $(CHECK_SLICE_LEF) --def bui
   --netlist build/ipp_top/eco/ipp_top.v -o $(spine_fresh) > /dev/null && cmp $(spine_fresh) $(1)
 spine_current = mkdir -p build/checks && $(call spine_compare,doc/spine_pins.txt)
 
-# Run one check and go on after a failure
+# Run one check and go on after a failure. The TAP's own flops stand off the
+# chains by design, and spare flops (spare_*) must stand off them.
 check_run = echo "checks: $(1)"; $(1) || status=1;
 
 checks:
@@ -31,7 +32,8 @@ checks:
 	  --config flow/ipp_slice/config.mk --lef $(LEFS)) \
 	$(call check_run,python3 scripts/check_channels.py $(CHECK_TOP).def --lef $(CHECK_SLICE_LEF)) \
 	$(call check_run,python3 scripts/check_chains.py $(CHECK_SLICE).v --chains 1) \
-	$(call check_run,python3 scripts/check_chains.py $(CHECK_TOP).v --chains 8 --block ipp_slice=$(CHECK_SLICE).v) \
+	$(call check_run,python3 scripts/check_chains.py $(CHECK_TOP).v --chains 8 --block ipp_slice=$(CHECK_SLICE).v \
+	  --off-chain u_tap) \
 	$(call check_run,python3 scripts/splice_sources.py build/ipp_top/floorplan/supply_sources.toml signoff/ipp_top.common.toml --check) \
 	$(call check_run,python3 scripts/check_port_skew.py $(FLAT_OUT)/func.slow.port_registers.txt $(FLAT_OUT)/func.fast.port_registers.txt) \
 	$(call check_run,python3 scripts/check_ir_budget.py build/signoff/ipp_top/report.json build/signoff/ipp_slice/report.json) \
@@ -48,7 +50,11 @@ checks-cases:
 	$(call check_case,python3 scripts/count_cells.py $(CHECK_CASES)/slvt_over.v --slvt-limit 28) \
 	$(call check_case,python3 scripts/check_channels.py $(CHECK_CASES)/channels_wide.def --lef $(CHECK_CASES)/channels_block.lef) \
 	$(call check_case,python3 scripts/check_chains.py $(CHECK_CASES)/chains_unbalanced.v --chains 2 \
-	  --block mini_slice=$(CHECK_CASES)/chains_block.v) \
+	  --block mini_slice=$(CHECK_CASES)/chains_block.v --off-chain tap_flop) \
+	$(call check_case,python3 scripts/check_chains.py $(CHECK_CASES)/chains_spare_stitched.v --chains 2 \
+	  --block mini_slice=$(CHECK_CASES)/chains_block.v --off-chain tap_flop) \
+	$(call check_case,python3 scripts/check_chains.py $(CHECK_CASES)/chains_flop_unchained.v --chains 2 \
+	  --block mini_slice=$(CHECK_CASES)/chains_block.v --off-chain tap_flop) \
 	$(call check_case,python3 scripts/check_window.py $(CHECK_CASES)/mbist_window_late.log) \
 	$(call check_case,python3 scripts/check_port_skew.py $(CHECK_CASES)/port_registers_skewed.txt) \
 	$(call check_case,python3 scripts/check_ir_budget.py $(CHECK_CASES)/ir_top_high.json $(CHECK_CASES)/ir_slice.json) \

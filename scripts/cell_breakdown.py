@@ -36,6 +36,7 @@ PURPOSES = [
     ("setup gate cloning", "clone*", r"clone\d+"),
     ("hold pads", "hold_pad*", r"hold_pad\d+"),
     ("hold buffers", "hold*", r"hold\d+"),
+    ("spare cells", "spare_*", r"spare_\w+"),
     ("other ECO cells", "eco*", r"eco\w*"),
 ]
 TIES = ("tie cells", "TIE* cells")

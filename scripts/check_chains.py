@@ -17,6 +17,7 @@ TOKEN = re.compile(r"""
 
 BUFFERS = ("BUF", "INV", "HB")
 LATCHES = ("DLL", "DHL")
+FLOPS = ("DFF", "SDF")
 FLOP_OUTPUTS = ("QN", "Q")
 
 
@@ -255,6 +256,9 @@ class Design:
             return False
         return master.startswith("SDF") or "SI" in pins
 
+    def is_flop(self, name):
+        return self.is_scan_flop(name) or self.master(name).startswith(FLOPS)
+
     def next_stages(self, net):
         """Chain elements and scan outputs that a net reaches through buffers and inverters."""
         found = []
@@ -289,7 +293,7 @@ class Design:
 
     def trace(self, scan_in, scan_out):
         """Walk one chain; return its flops, latches, block segments and the faults met."""
-        chain = {"flops": 0, "latches": [], "blocks": [], "faults": []}
+        chain = {"flops": 0, "members": [], "latches": [], "blocks": [], "faults": []}
         net = self.net(scan_in)
         seen = set()
         while True:
@@ -318,6 +322,7 @@ class Design:
                 chain["latches"].append(name)
             else:
                 chain["flops"] += 1
+                chain["members"].append(name)
 
             # A flop with both outputs in use goes on from the one that reaches a chain element
             nets = [self.connection[(name, output)] for output in self.outputs(name, pin)
@@ -353,8 +358,48 @@ def chains_of(path, blocks, scan_in, scan_out, label):
         chain = design.trace(start, end)
         length = chain["flops"] + sum(length for _, length in chain["blocks"])
         results.append((start, end, length, chain))
-    scan_flops = [name for name in module.instances if design.is_scan_flop(name)]
-    return design, results, scan_flops
+    return design, results
+
+
+def flop_groups(design, results, spare_prefix, off_chain):
+    """Flops by their place in scan: spares, spares on a chain, flops left off by design, flops missing."""
+    on_chain = {name for *_, chain in results for name in chain["members"]}
+    flops = [name for name in design.module.instances if design.is_flop(name)]
+
+    # Match spares on the whole flattened name, so that a register such as
+    # g_lane[3].u_skid.spare_valid is not taken for one
+    spares = [name for name in flops if name.startswith(spare_prefix)]
+    left_off = [name for name in flops if name.split(".")[0].split("/")[0] in off_chain and name not in on_chain]
+    missing = [name for name in flops
+               if name not in on_chain and not name.startswith(spare_prefix) and name not in left_off]
+    spares_on_chain = [name for name in spares if name in on_chain]
+    scan_flops = [name for name in flops if design.is_scan_flop(name) and not name.startswith(spare_prefix)]
+    return {"flops": flops, "scan": scan_flops, "spares": spares, "spares on chain": spares_on_chain,
+            "left off": left_off, "missing": missing}
+
+
+def flop_count(count, kind=""):
+    return f"{count} {kind}{' ' if kind else ''}flop{'' if count == 1 else 's'}"
+
+
+def report_flops(label, groups, spare_prefix, off_chain):
+    """Print the flop counts of one module, the spares on a line of their own, and give its faults."""
+    others = len(groups["flops"]) - len(groups["scan"]) - len(groups["spares"])
+    scan = flop_count(len(groups["scan"]), "scan")
+    line = f"check_chains: {label} holds {scan} and {flop_count(others, 'other')}"
+    if off_chain:
+        line += f", {len(groups['left off'])} under {', '.join(sorted(off_chain))} off the chains by design"
+    print(line)
+    on_chain = sorted(groups["spares on chain"])
+    print(f"check_chains: {label} holds {flop_count(len(groups['spares']), 'spare')} ({spare_prefix}*), "
+          f"{len(on_chain) or 'none'} on a chain")
+    faults = []
+    if on_chain:
+        faults.append(f"{label}: {flop_count(len(on_chain), 'spare')} on a chain ({', '.join(on_chain[:4])})")
+    missing = sorted(groups["missing"])
+    if missing:
+        faults.append(f"{label}: {flop_count(len(missing))} on no chain ({', '.join(missing[:4])})")
+    return faults
 
 
 def main():
@@ -367,7 +412,12 @@ def main():
                         help="longest chain over the shortest, in percent of the shortest")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="name prefix of spare flops, which must stand on no chain")
+    parser.add_argument("--off-chain", action="append", default=[], metavar="INSTANCE",
+                        help="a top-level instance whose flops are left off the chains by design")
     args = parser.parse_args()
+    off_chain = set(args.off_chain)
 
     faults = []
     blocks = {}
@@ -375,27 +425,24 @@ def main():
         # Blocks first: each block's chains become pass-through segments
         for item in args.block:
             master, _, path = item.partition("=")
-            design, results, scan_flops = chains_of(path, {}, args.scan_in, args.scan_out, "check_chains: block")
+            design, results = chains_of(path, {}, args.scan_in, args.scan_out, "check_chains: block")
             blocks[master] = {}
-            in_chains = 0
             for start, end, length, chain in results:
                 print(f"check_chains: block {master} chain {start} to {end}: {length} flops, "
                       f"lockup latches {', '.join(chain['latches']) or 'none'}")
                 for fault in chain["faults"]:
                     faults.append(f"block {master} chain {start} {fault}")
                 blocks[master][start] = (end, length)
-                in_chains += length
-            if in_chains != len(scan_flops):
-                faults.append(f"block {master}: its chains hold {in_chains} of {len(scan_flops)} scan flops")
+            groups = flop_groups(design, results, args.spare_prefix, set())
+            faults += report_flops(f"block {master}", groups, args.spare_prefix, set())
 
-        design, results, scan_flops = chains_of(args.netlist, blocks, args.scan_in, args.scan_out, "check_chains")
+        design, results = chains_of(args.netlist, blocks, args.scan_in, args.scan_out, "check_chains")
     except (OSError, NetlistError, ValueError) as error:
         print(f"check_chains: FAIL, cannot read the netlist: {error}")
         sys.exit(2)
 
-    # Each chain, then the flops that no chain holds
+    # Each chain, then the flops that no chain holds and the spares
     lengths = []
-    own = 0
     for start, end, length, chain in results:
         segments = " + ".join([str(chain["flops"])] + [f"{name} {count}" for name, count in chain["blocks"]])
         state = "broken after" if chain["faults"] else "length"
@@ -405,12 +452,8 @@ def main():
             faults.append(f"chain {start} {fault}")
         if not chain["faults"]:
             lengths.append(length)
-        own += chain["flops"]
-    others = [name for name, (master, _) in design.module.instances.items()
-              if master.startswith("DFF") and not design.is_scan_flop(name)]
-    print(f"check_chains: {len(scan_flops)} scan flops and {len(others)} other flops in {design.module.name}")
-    if own != len(scan_flops):
-        faults.append(f"the chains hold {own} of the {len(scan_flops)} scan flops of {design.module.name}")
+    groups = flop_groups(design, results, args.spare_prefix, off_chain)
+    faults += report_flops(design.module.name, groups, args.spare_prefix, off_chain)
     if len(results) != args.chains:
         faults.append(f"{len(results)} chains, {args.chains} expected")
 
