@@ -348,3 +348,6 @@ FORCE:
 
 # Hand-off views, after the variables and recipes that they use
 include handoff_views.mk
+
+# Release 1.1 ECO, after the same
+include eco.mk
