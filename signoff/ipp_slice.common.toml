@@ -83,11 +83,11 @@ what = "unread_input"
 names = ["dsc_data[0]", "dsc_data[1]", "dsc_data[2]", "dsc_data[3]", "dsc_data[4]", "dsc_data[5]", "dsc_data[6]", "dsc_data[7]", "tw_data[31]", "tw_data[63]"]
 reason = "descriptor bits 7:0 are reserved, and the slice generates the parity bits of every written word itself"
 
-# Power workload: the run and its window. Full-rate routed 80-byte traffic is
-# heavier than all-macro MBIST (test=mbist from mbist_window_start_ns to
-# mbist_window_end_ns), which is measured by setting these with -D.
+# Power workload window; the run (power_run) is each configuration's own.
+# Full-rate routed 80-byte traffic is heavier than all-macro MBIST
+# (test=mbist from mbist_window_start_ns to mbist_window_end_ns), which is
+# measured by setting these with -D.
 [vars]
-power_run = "test=workload"
 power_from = "traffic_start_ns"
 power_to = "traffic_end_ns"
 

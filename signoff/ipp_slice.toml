@@ -6,3 +6,7 @@ design = "designs/ipp_slice.json"
 synth = "build/ipp_slice/synth/ipp_slice.v"
 def = "build/ipp_slice/final/ipp_slice.def"
 gds = "build/ipp_slice/final/ipp_slice.gds"
+
+# Power workload run
+[vars]
+power_run = "test=workload"

@@ -60,10 +60,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [vars]
-# Power workload: the run and its window. Full-rate routed 80-byte traffic is
-# heavier than all-macro MBIST (test=mbist from mbist_window_start_ns to
-# mbist_window_end_ns), which is measured by setting these with -D.
-power_run = "test=workload"
+# Power workload window; the run (power_run) is each configuration's own.
+# Full-rate routed 80-byte traffic is heavier than all-macro MBIST
+# (test=mbist from mbist_window_start_ns to mbist_window_end_ns), which is
+# measured by setting these with -D.
 power_from = "traffic_start_ns"
 power_to = "traffic_end_ns"
 

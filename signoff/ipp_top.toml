@@ -12,3 +12,4 @@ gds = "build/ipp_top/eco/ipp_top.gds"
 [vars]
 slice_views = "build/ipp_slice/final"
 slice_report = "build/signoff/ipp_slice/report.json"
+power_run = "test=workload"
