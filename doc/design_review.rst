@@ -10,7 +10,9 @@ R10 come from the first review. Rows R11 to R16 come from a second reading of
 the corrected plan. Each of them held for the plan as written and is fixed in
 the interface document. Rows P1 to P4 come from a reading of the first full
 pass (documents, run records, constraints, flow scripts and layout pictures),
-and each names the run that shows its fix.
+and each names the run that shows its fix. Rows E1 to E5 come from the review
+of the release 1.1 plan, which adds the group source MAC rule as an ECO on the
+release 1.0 layouts.
 
 The last column names the covering run. The slice bench's runs are
 ``workload``, ``bridged64``, ``latency``, ``backpressure`` (the ``dec_ready``
@@ -23,7 +25,10 @@ bench run passes on the RTL (``signoff run ... --only bench``, both levels).
 On the final netlists, the sign-off's gate-level runs of the slice bench pass
 (the slice's whole run), and the project's netlist simulations of the reset,
 scan shift and MBIST with faults pass at the top; the top bench has not yet
-been run on the top's final netlist by the sign-off.
+been run on the top's final netlist by the sign-off. The release 1.1 benches
+add the run ``group_source`` at both levels; the top's ``latency`` and
+``order`` then share one run (``+test=latency,order``), each from its own
+power-up, since sign-off takes at most twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +249,51 @@ been run on the top's final netlist by the sign-off.
        Most were repeaters that global routing added a second time on the
        buses (9,294); without that step the top has 20,648 cells.
      - ``ipp_top-8``, cell breakdown
+   * - E1
+     - Deciding the group source rule at edge 4 changes the next state of the
+       edge-4 verdict registers, whose cones hold the four ways' 32-bit parity
+       trees and 20-bit key compares. Copied into the layout cone by cone,
+       the change adds about 240 cells, and every read-data net then drives
+       two trees on the macro-to-logic path, where the slice has +4.8 ps.
+     - high
+     - The rule is registered at edge 5, in the stage that only copies the
+       edge-4 verdict, from that verdict, the pass kind and source MAC bit 40.
+       Seven registers change, their cone is 10 cells, and no flip-flop is
+       added.
+     - ``ipp_slice_srcmac`` sign-off: frozen figures and slack
+   * - E2
+     - The 1.0 case generator draws source MACs at random, so 600 of the
+       2,000 all-routed descriptors carry a group source MAC. Under release
+       1.1 they become drops, the routed line rate is no longer measured on
+       routed traffic, and the power workload changes.
+     - medium
+     - The release 1.1 patch draws individual source MACs for every existing
+       kind, regenerates the cases, and adds group-source kinds for each
+       precedence case in a bench run of its own.
+     - ``group_source`` at both levels, with the routed run all routed
+   * - E3
+     - Spare scan flip-flops with tied inputs fail the chain check, which
+       wants every scan flop on a chain.
+     - medium
+     - Spare flip-flops are plain flip-flops with clock and D tied, outside
+       the chains. The chain check counts them apart and fails if one is on
+       a chain.
+     - ``make checks-srcmac`` on the ECO layouts
+   * - E4
+     - Keeping the top's netlist while adding spares, or keeping placement
+       while removing dead gates, fails the frozen check.
+     - low
+     - The frozen tables keep placement, clock tree, pins, pin order and
+       outline (and the top's netlist), and list the spares and the removed
+       gates under ``except`` with a reason.
+     - frozen check of both release 1.1 configurations
+   * - E5
+     - The top's floorplan and ECO stamps hash the slice's views, so new
+       views where the 1.0 top reads them rebuild the 1.0 top.
+     - low
+     - The ECO'd slice views go to a folder of their own, which the top's
+       ECO, flat timing and the checks read. The 1.0 top keeps 1.0's views.
+     - release 1.1 rebuild: 1.0's netlists, DEF and SPEF equal release 1.0's
 
 Surviving mutants
 -----------------

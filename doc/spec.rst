@@ -869,3 +869,44 @@ Cells, area and test time
 The cell ceilings in the sign-off limits are twice each level's planned size.
 The first full-size synthesis replaced the plan's estimates above; the
 records under runs give the runs.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one decision rule. A source address must be an individual
+address (IEEE 802.3, MAC frame format, Source Address field), so a bridge must
+neither forward nor learn from a frame whose source MAC is a group address.
+Release 1.0 forwards such frames. From release 1.1, a first pass that rules 1
+and 2 leave undecided and whose source MAC has its group bit set (descriptor
+bit 52) is dropped with reason 7. The rule and its precedence are in the
+interface document, section Decision rules. Latency, rate and the ready rule
+are unchanged.
+
+The rule is registered at edge 5, in the bridge-domain stage's first
+register, which in release 1.0 only copies the edge-4 verdict. Its inputs are
+that verdict, the pass kind and source MAC bit 40, so the change touches no
+parity tree or key compare and adds no flip-flop. The bridge domain is still
+read for such a pass, and its result is ignored as for any decided pass. The
+gateway and interface macros are not enabled for it, and it never
+recirculates.
+
+Release 1.1 is built as an ECO on the release 1.0 layouts, which stay as
+they are. The RTL, model, case generator, cases and bench changes are one
+patch (``eco/srcmac.patch``) that make applies to a copy of the sources. The
+slice ECO synthesizes the patched RTL, finds the registers whose next state
+changed (``scripts/eco_cones.py``), copies their cones into the routed 1.0
+slice, removes the gates left dead, adds spare cells, routes the changed nets
+and writes the slice's views to a folder of its own. The top keeps its own
+netlist and layout, takes the new slice views and adds spares. Each level has
+a sign-off configuration of its own for the ECO, with the same limits and a
+frozen table against its 1.0 layout.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of each level's cells are spares for later metal-only changes: NAND2,
+NOR2, inverters, buffers, AO and OA gates and plain flip-flops, with their
+inputs tied low through tie cells and their outputs open. The spare flip-flops
+have clock and D tied and stand outside the scan chains, so the chain check
+counts them apart. Their names begin with ``spare_``, and the list of spares
+with their places is written with the hand-off views.
