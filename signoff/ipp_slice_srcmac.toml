@@ -9,10 +9,10 @@ synth = "build/ipp_slice_srcmac/synth/ipp_slice.v"
 def = "build/ipp_slice_srcmac/final/ipp_slice.def"
 gds = "build/ipp_slice_srcmac/final/ipp_slice.gds"
 
-# Power workload run, on the patched cases: the bench runs from the project's
-# root, where tests/cases holds release 1.0's
+# Power workload: the bench's workload run on the patched cases (the bench
+# runs from the project's root, where tests/cases holds release 1.0's)
 [vars]
-power_run = "test=workload +cases=build/srcmac/src/tests/cases"
+power_run = "test=workload,cases=cases"
 
 # Only the cone of the seven edge-5 verdict registers is new, and spares
 # are added. Cells _13408_ to _13414_ drove those registers' old inputs and

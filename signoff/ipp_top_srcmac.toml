@@ -14,9 +14,9 @@ gds = "build/ipp_top_srcmac/final/ipp_top.gds"
 slice_views = "build/ipp_slice_srcmac/final"
 slice_report = "build/signoff/ipp_slice_srcmac/report.json"
 
-# Power workload run, on the patched cases: the bench runs from the project's
-# root, where tests/cases holds release 1.0's
-power_run = "test=workload +cases=build/srcmac/src/tests/cases"
+# Power workload: the bench's workload run on the patched cases (the bench
+# runs from the project's root, where tests/cases holds release 1.0's)
+power_run = "test=workload,cases=cases"
 
 # The top keeps its own netlist and layout and gains spares only
 [frozen]
