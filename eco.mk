@@ -5,7 +5,7 @@
 # patch, applied to a copy. The ECO'd layouts and their views go to folders
 # of their own, so that no 1.0 stamp sees them.
 
-.PHONY: eco-sources eco-synth eco-slice eco-top eco-all
+.PHONY: eco-sources eco-synth eco-slice eco-top eco-all release-1.0-check
 
 ECO_NAME = srcmac
 ECO_PATCH = eco/$(ECO_NAME).patch
@@ -135,4 +135,10 @@ $(ECO_TOP_DEF): $(ECO_STAMPS)/top.sha $(ECO_SLICE_DEF) $(ECO_SLICE_VIEWS) build/
 eco-top: $(ECO_TOP_DEF)
 
 eco-all: eco-slice eco-top
+
+# Release 1.0's netlists, DEF and SPEF must rebuild byte for byte from this
+# commit. runs/release-1.0.sha256 holds their checksums as release 1.0's
+# record gives them (sha256sum of these six files of that build).
+release-1.0-check:
+	sha256sum --strict -c runs/release-1.0.sha256
 -include eco_checks.mk
