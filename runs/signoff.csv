@@ -19,6 +19,29 @@ ipp_slice,setup_slack_ns,0.004757
 ipp_slice,synth_cells,9894
 ipp_slice,timed_endpoints,36416
 ipp_slice,wire_length_um,96180.6
+ipp_slice_srcmac,bench_bridged64_line_rate_pct,100
+ipp_slice_srcmac,bench_bridged_latency_cycles,12
+ipp_slice_srcmac,bench_mbist_window_end_ns,3185.59
+ipp_slice_srcmac,bench_mbist_window_start_ns,109.535
+ipp_slice_srcmac,bench_routed80_line_rate_pct,100
+ipp_slice_srcmac,bench_routed_latency_cycles,22
+ipp_slice_srcmac,bench_traffic_end_ns,4340
+ipp_slice_srcmac,bench_traffic_start_ns,322.2
+ipp_slice_srcmac,cell_area_um2,2403
+ipp_slice_srcmac,core_area_um2,8077.73
+ipp_slice_srcmac,die_area_um2,11243.9
+ipp_slice_srcmac,excepted_endpoints,0
+ipp_slice_srcmac,exceptions,8
+ipp_slice_srcmac,hold_slack_change_ns,-0.000131
+ipp_slice_srcmac,hold_slack_ns,0.011804
+ipp_slice_srcmac,logic_cells_added,10
+ipp_slice_srcmac,period_ns,0.909
+ipp_slice_srcmac,power_mw,32.9924
+ipp_slice_srcmac,setup_slack_change_ns,0.000727
+ipp_slice_srcmac,setup_slack_ns,0.005484
+ipp_slice_srcmac,synth_cells,9910
+ipp_slice_srcmac,timed_endpoints,36416
+ipp_slice_srcmac,wire_length_um,96378
 ipp_top,bench_bridged64_line_rate_pct,100
 ipp_top,bench_bridged_latency_cycles,13
 ipp_top,bench_mbist_window_end_ns,14223.9
