@@ -20,17 +20,17 @@ TAP_START = tests/sim/netlist/ipp_tap_start.sv
 # else the synthesized one
 SLICE_SYNTH = build/ipp_slice/synth/ipp_slice.v
 TOP_SYNTH = build/ipp_top/synth/ipp_top.v
-SLICE_FINAL = build/ipp_slice/final/ipp_slice.v
-TOP_FINAL = build/ipp_top/eco/ipp_top.v
+SLICE_FINAL ?= build/ipp_slice/final/ipp_slice.v
+TOP_FINAL ?= build/ipp_top/eco/ipp_top.v
 SLICE_NETLIST ?= $(firstword $(wildcard $(SLICE_FINAL)) $(SLICE_SYNTH))
 TOP_NETLIST ?= $(firstword $(wildcard $(TOP_FINAL)) $(TOP_SYNTH))
 
-# Run the simulator with $(1) into log $(2); pass when it exits 0 and the
-# log's last PASS or FAIL line is $(3)
+# Run the simulator with $(1) into log $(2), in folder $(4) if given; pass
+# when it exits 0 and the log's last PASS or FAIL line is $(3)
 define sim_judge
 	@mkdir -p $(dir $(2))
 	@echo "sim: $(2)"
-	@$(SIM_EXE) sim $(1) > $(2) 2>&1; status=$$?; \
+	@$(if $(4),(cd $(4) && $(SIM_EXE) sim $(1)),$(SIM_EXE) sim $(1)) > $(2) 2>&1; status=$$?; \
 	  verdict=$$(grep -E '(PASS|FAIL)' $(2) | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$verdict" = "$(3)" ]; then echo "  pass: $$verdict"; \
 	  else echo "  FAIL: exit $$status, $${verdict:-no verdict}"; exit 1; fi
@@ -48,7 +48,7 @@ endef
 
 .PHONY: sim-all sim-cells sim-x-reset sim-x-reset-rtl sim-x-reset-synth sim-x-reset-netlist sim-x-reset-bad \
   sim-scan sim-scan-slice sim-scan-slice-broken sim-scan-top sim-scan-order sim-scan-order-swapped \
-  sim-scan-order-flipped sim-mbist-netlist \
+  sim-scan-order-flipped sim-mbist-netlist sim-top-netlist sim-top-netlist-refused \
   sim-tck-stopped sim-tck-stopped-assertions sim-mbist-window \
   sim-counters sim-counters-rtl sim-counters-offset sim-counters-late-carry
 
@@ -139,21 +139,52 @@ sim-scan-order-flipped: $(SIM_CELLS) $(SCAN_DESCRIPTION)
 	python3 $(SCAN_ORDER) $(SCAN_DESCRIPTION) --flip $(SCAN_FLIP) -o $(SIM_BUILD)/scan/flipped/scan_order.svh
 	$(call sim_refuse,-I$(SIM_BUILD)/scan/flipped $(SCAN_ORDER_RUN),$(SIM_BUILD)/scan/order_flipped.log)
 
+# The top bench and its cases come from SIM_BENCH_DIR where it is given (a
+# patched copy of the sources), and the runs that use them start there,
+# because the bench opens its cases by relative path
+SIM_BENCH_DIR ?=
+sim_path = $(if $(SIM_BENCH_DIR),$(abspath $(1)),$(1))
+
+# The top bench on netlists: $(1) slice, $(2) top, $(3) test
+top_bench_run = $(SIM_NETLIST_OPTIONS) -Itb -DTAP_DUT=ipp_top_tb.dut $(call sim_path,$(SIM_CELLS) $(SIM_MACROS) $(1) \
+  $(2)) tb/ipp_top_harness.sv tb/ipp_top_tb.sv $(call sim_path,$(TAP_START)) --top ipp_top_tb --top ipp_tap_start \
+  --seed 1 +period_ns=0.909 +test=$(3)
+
 # MBIST on the top netlist, with no fault and then with a stuck bit in one
 # macro of each shape
-MBIST_RUN = $(SIM_NETLIST_OPTIONS) -Itb -DTAP_DUT=ipp_top_tb.dut $(SIM_CELLS) $(SIM_MACROS) $(SLICE_NETLIST) \
-  $(TOP_NETLIST) tb/ipp_top_harness.sv tb/ipp_top_tb.sv $(TAP_START) --top ipp_top_tb --top ipp_tap_start \
-  --seed 1 +period_ns=0.909 +test=mbist_fault
+MBIST_RUN = $(call top_bench_run,$(SLICE_NETLIST),$(TOP_NETLIST),mbist_fault)
 
 FAULT_256X32 = '+sram_fault=u_slice1.u_port_vlan.g_way[2],200,7,1' +fault_slice=1 +fault_macro=2 +fault_address=200
 FAULT_256X64 = '+sram_fault=u_slice3.u_bridge_domain.u_upper,0,0,1' +fault_slice=3 +fault_macro=5 +fault_address=0
 FAULT_128X64 = '+sram_fault=u_slice6.u_gateway.u_gateway,100,40,0' +fault_slice=6 +fault_macro=7 +fault_address=100
 
 sim-mbist-netlist: $(SIM_CELLS)
-	$(call sim_judge,$(subst +test=mbist_fault,+test=mbist,$(MBIST_RUN)),$(SIM_BUILD)/mbist/no_fault.log,BENCH PASS)
-	$(call sim_judge,$(MBIST_RUN) $(FAULT_256X32),$(SIM_BUILD)/mbist/way_256x32.log,BENCH PASS)
-	$(call sim_judge,$(MBIST_RUN) $(FAULT_256X64),$(SIM_BUILD)/mbist/upper_256x64.log,BENCH PASS)
-	$(call sim_judge,$(MBIST_RUN) $(FAULT_128X64),$(SIM_BUILD)/mbist/gateway_128x64.log,BENCH PASS)
+	$(call sim_judge,$(subst +test=mbist_fault,+test=mbist,$(MBIST_RUN)),$(SIM_BUILD)/mbist/no_fault.log,BENCH PASS,$(SIM_BENCH_DIR))
+	$(call sim_judge,$(MBIST_RUN) $(FAULT_256X32),$(SIM_BUILD)/mbist/way_256x32.log,BENCH PASS,$(SIM_BENCH_DIR))
+	$(call sim_judge,$(MBIST_RUN) $(FAULT_256X64),$(SIM_BUILD)/mbist/upper_256x64.log,BENCH PASS,$(SIM_BENCH_DIR))
+	$(call sim_judge,$(MBIST_RUN) $(FAULT_128X64),$(SIM_BUILD)/mbist/gateway_128x64.log,BENCH PASS,$(SIM_BENCH_DIR))
+
+# One test of the top bench (TOP_TEST) on the netlists, and the same test
+# on netlists that must fail it (REFUSED_SLICE_NETLIST, REFUSED_TOP_NETLIST),
+# such as those of a release without the change that the test covers
+TOP_TEST ?= workload
+TOP_TEST_RUN = $(call top_bench_run,$(SLICE_NETLIST),$(TOP_NETLIST),$(TOP_TEST))
+REFUSED_SLICE_NETLIST ?= $(SLICE_NETLIST)
+REFUSED_TOP_NETLIST ?= $(TOP_NETLIST)
+REFUSED_RUN = $(call top_bench_run,$(REFUSED_SLICE_NETLIST),$(REFUSED_TOP_NETLIST),$(TOP_TEST))
+
+sim-top-netlist: $(SIM_CELLS)
+	$(call sim_judge,$(TOP_TEST_RUN),$(SIM_BUILD)/top_netlist/$(TOP_TEST).log,BENCH PASS,$(SIM_BENCH_DIR))
+
+# The top bench ends with status 0 after BENCH FAIL, so its refusal is that line
+sim-top-netlist-refused: $(SIM_CELLS)
+	@mkdir -p $(SIM_BUILD)/top_netlist
+	@echo "sim: $(SIM_BUILD)/top_netlist/$(TOP_TEST)_refused.log (must fail)"
+	@$(if $(SIM_BENCH_DIR),(cd $(SIM_BENCH_DIR) && $(SIM_EXE) sim $(REFUSED_RUN)),$(SIM_EXE) sim $(REFUSED_RUN)) \
+	  > $(SIM_BUILD)/top_netlist/$(TOP_TEST)_refused.log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/top_netlist/$(TOP_TEST)_refused.log | tail -1); \
+	  case "$$verdict" in "BENCH FAIL"*) echo "  refused as it must be: exit $$status, $$verdict";; \
+	  *) echo "  FAIL: the test took the bad netlist (exit $$status, $${verdict:-no verdict})"; exit 1;; esac
 
 # Random two-state start of the top with tck stopped; no MBIST control may
 # reach a slice. The design's assertions are dropped here, and run apart below.
