@@ -277,9 +277,10 @@ define flat_run
 	done; done
 endef
 
-# Flat timing of the latest top layout
-FLAT_TOP = $(firstword $(wildcard build/ipp_top/eco/ipp_top.def) build/ipp_top/final/ipp_top.def)
-FLAT_OUT = build/ipp_top/flat
+# Flat timing of the latest top layout, or of the top and slice that FLAT_TOP
+# and SLICE_VIEWS_DIR name
+FLAT_TOP ?= $(firstword $(wildcard build/ipp_top/eco/ipp_top.def) build/ipp_top/final/ipp_top.def)
+FLAT_OUT ?= build/ipp_top/flat
 flat: $(FLAT_TOP) $(SLICE_VIEWS_DIR)/ipp_slice.def
 	$(call flat_run,$(dir $(FLAT_TOP)),$(FLAT_OUT))
 
@@ -305,21 +306,26 @@ EQUIV_DIR = $(realpath $(BUILD))/equiv
 equiv: $(BUILD)/place/$(LEVEL).def
 	$(call equiv_run,$(LEVEL),$(BUILD_DIR)/place/$(LEVEL).v,$(EQUIV_DIR),$(SOURCES),$(SLOW_LIBS),$(BUILD_DIR)/synth/stages,$(PARAMETERS_$(LEVEL)),$(CLOCKS_$(LEVEL)))
 
-# The continuous-integration part: the benches, coverage and mutants at both levels, the
+# The continuous-integration part: the benches, coverage and mutants at both levels, of
+# release 1.0 and of the release 1.1 patch, the
 # slice through placement with its checks and equivalence, and the early
 # sign-off of each level (the slice placed, the top synthesized)
 SIGNOFF_CI = build/signoff-ci
 ci:
 	signoff run signoff/ipp_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_slice
 	signoff run signoff/ipp_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_top
+	$(MAKE) eco-sources
+	signoff run signoff/ipp_slice_srcmac.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_slice_srcmac
+	signoff run signoff/ipp_top_srcmac.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_top_srcmac
 	$(MAKE) LEVEL=ipp_slice place check equiv
 	signoff run signoff/ipp_slice.toml --early build/ipp_slice/place/ipp_slice.def --out $(SIGNOFF_CI)/ipp_slice.early
 	$(MAKE) LEVEL=ipp_top synth
 	signoff run signoff/ipp_top.toml --early build/ipp_top/synth/ipp_top.v --out $(SIGNOFF_CI)/ipp_top.early
 
 # Every level from a clean checkout to GDS, then sign-off and the project's own
-# checks of what sign-off does not measure. SIGNOFF_ARGS may add --release or
-# the cores (-j).
+# checks of what sign-off does not measure, for release 1.0 and then for the
+# release 1.1 ECO on its layouts. SIGNOFF_ARGS may add --release or the cores
+# (-j).
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) LEVEL=ipp_slice final views
@@ -328,6 +334,11 @@ signoff:
 	signoff run signoff/ipp_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat
 	$(MAKE) checks checks-cases sim-all shift-hold-proof shift-hold-proof-bad handoff-cases drop-maps
+	$(MAKE) release-1.0-check
+	$(MAKE) eco-all
+	signoff run signoff/ipp_slice_srcmac.toml $(SIGNOFF_ARGS)
+	signoff run signoff/ipp_top_srcmac.toml $(SIGNOFF_ARGS)
+	$(MAKE) flat-srcmac checks-srcmac checks-srcmac-cases sim-srcmac proofs-srcmac
 
 # Static IR drop maps of both levels from their sign-off runs, 2 um a pixel
 # at the top and 1 um at the slice, each scaled to its level's limit

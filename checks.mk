@@ -5,18 +5,27 @@
 # Latest built stage of a level, as a path without its extension
 CHECK_STAGES = eco final route cts place floorplan
 latest_stage = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard build/$(1)/$(stage)/$(1).def),build/$(1)/$(stage)/$(1))))
-CHECK_SLICE = $(call latest_stage,ipp_slice)
-CHECK_TOP = $(call latest_stage,ipp_top)
+CHECK_SLICE ?= $(call latest_stage,ipp_slice)
+CHECK_TOP ?= $(call latest_stage,ipp_top)
+CHECK_OUT ?= build/checks
 
 # The slice outline that the top's flow reads
-CHECK_SLICE_LEF = $(firstword $(wildcard build/ipp_slice/final/ipp_slice.lef) build/ipp_slice/abstract/ipp_slice.lef)
+CHECK_SLICE_LEF ?= $(firstword $(wildcard build/ipp_slice/final/ipp_slice.lef) build/ipp_slice/abstract/ipp_slice.lef)
+
+# Sign-off reports whose drops the IR budget adds
+CHECK_IR_TOP ?= build/signoff/ipp_top/report.json
+CHECK_IR_SLICE ?= build/signoff/ipp_slice/report.json
 
 # The committed spine pin order must be what the final layouts give now;
-# $(1) is the committed copy
-spine_fresh = build/checks/spine_pins.txt
-spine_compare = python3 scripts/spine_pins.py --lef $(CHECK_SLICE_LEF) --def build/ipp_top/eco/ipp_top.def \
-  --netlist build/ipp_top/eco/ipp_top.v -o $(spine_fresh) > /dev/null && cmp $(spine_fresh) $(1)
-spine_current = mkdir -p build/checks && $(call spine_compare,doc/spine_pins.txt)
+# $(1) is the committed copy. Its title names the layouts that it was
+# written from, so layouts of another release compare with a CHECK_SPINE_COMPARE
+# that leaves the title out.
+CHECK_SPINE_TOP ?= build/ipp_top/eco
+CHECK_SPINE_COMPARE ?= cmp
+spine_fresh = $(CHECK_OUT)/spine_pins.txt
+spine_compare = python3 scripts/spine_pins.py --lef $(CHECK_SLICE_LEF) --def $(CHECK_SPINE_TOP)/ipp_top.def \
+  --netlist $(CHECK_SPINE_TOP)/ipp_top.v -o $(spine_fresh) > /dev/null && $(CHECK_SPINE_COMPARE) $(spine_fresh) $(1)
+spine_current = mkdir -p $(CHECK_OUT) && $(call spine_compare,doc/spine_pins.txt)
 
 # Run one check and go on after a failure. The TAP's own flops stand off the
 # chains by design, and spare flops (spare_*) must stand off them.
@@ -36,7 +45,7 @@ checks:
 	  --off-chain u_tap) \
 	$(call check_run,python3 scripts/splice_sources.py build/ipp_top/floorplan/supply_sources.toml signoff/ipp_top.common.toml --check) \
 	$(call check_run,python3 scripts/check_port_skew.py $(FLAT_OUT)/func.slow.port_registers.txt $(FLAT_OUT)/func.fast.port_registers.txt) \
-	$(call check_run,python3 scripts/check_ir_budget.py build/signoff/ipp_top/report.json build/signoff/ipp_slice/report.json) \
+	$(call check_run,python3 scripts/check_ir_budget.py $(CHECK_IR_TOP) $(CHECK_IR_SLICE)) \
 	$(call check_run,$(spine_current)) \
 	if [ $$status -ne 0 ]; then echo "checks: FAIL"; exit 1; fi; \
 	echo "checks: PASS"
@@ -58,5 +67,5 @@ checks-cases:
 	$(call check_case,python3 scripts/check_window.py $(CHECK_CASES)/mbist_window_late.log) \
 	$(call check_case,python3 scripts/check_port_skew.py $(CHECK_CASES)/port_registers_skewed.txt) \
 	$(call check_case,python3 scripts/check_ir_budget.py $(CHECK_CASES)/ir_top_high.json $(CHECK_CASES)/ir_slice.json) \
-	$(call check_case,mkdir -p build/checks && $(call spine_compare,$(CHECK_CASES)/spine_pins_stale.txt)) \
+	$(call check_case,mkdir -p $(CHECK_OUT) && $(call spine_compare,$(CHECK_CASES)/spine_pins_stale.txt)) \
 	exit $$status

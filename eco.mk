@@ -141,4 +141,4 @@ eco-all: eco-slice eco-top
 # record gives them (sha256sum of these six files of that build).
 release-1.0-check:
 	sha256sum --strict -c runs/release-1.0.sha256
--include eco_checks.mk
+include eco_checks.mk

@@ -3,8 +3,8 @@
 .PHONY: scan-description spine-pins handoff-cases
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP = build/ipp_top/eco
-HANDOFF_SLICE = build/ipp_slice/final
+HANDOFF_TOP ?= build/ipp_top/eco
+HANDOFF_SLICE ?= build/ipp_slice/final
 HANDOFF_SCAN = $(HANDOFF_DIR)/ipp_top.scan
 HANDOFF_SPINE = $(HANDOFF_DIR)/spine_pins.txt
 HANDOFF_CASES = tests/cases/handoff

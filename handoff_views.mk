@@ -9,18 +9,18 @@ HANDOFF_CORNERS = $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(cor
 
 # Layouts of record. They are named by absolute path, which no rule of the
 # Makefile matches, so the hand-off reads them and never rebuilds a stage.
-HANDOFF_LAYOUT_ipp_slice = $(CURDIR)/build/ipp_slice/final
-HANDOFF_LAYOUT_ipp_top = $(CURDIR)/build/ipp_top/eco
-HANDOFF_RESULTS_ipp_slice = $(CURDIR)/build/ipp_slice/orfs/results/asap7/ipp_slice/base
-HANDOFF_RESULTS_ipp_top = $(CURDIR)/build/ipp_top/orfs/results/asap7/ipp_top/eco
+HANDOFF_LAYOUT_ipp_slice ?= $(CURDIR)/build/ipp_slice/final
+HANDOFF_LAYOUT_ipp_top ?= $(CURDIR)/build/ipp_top/eco
+HANDOFF_RESULTS_ipp_slice ?= $(CURDIR)/build/ipp_slice/orfs/results/asap7/ipp_slice/base
+HANDOFF_RESULTS_ipp_top ?= $(CURDIR)/build/ipp_top/orfs/results/asap7/ipp_top/eco
 
 # Files taken as the flow wrote them; the slice's block views come from its views target
 HANDOFF_COPIES_ipp_slice = .gds .def .v .spef .lef $(HANDOFF_CORNERS:%=_%.lib)
 HANDOFF_COPIES_ipp_top = .gds .def .v .spef
 
 # Sessions run in the level's own flow variant and log outside the layouts of record
-HANDOFF_ORFS_ipp_slice = $(ORFS)
-HANDOFF_ORFS_ipp_top = $(ORFS_ECO)
+HANDOFF_ORFS_ipp_slice ?= $(ORFS)
+HANDOFF_ORFS_ipp_top ?= $(ORFS_ECO)
 HANDOFF_LOGS = $(abspath $(HANDOFF_DIR))/logs/$(LEVEL)
 HANDOFF_RUN = $(HANDOFF_ORFS_$(LEVEL)) LOG_DIR=$(HANDOFF_LOGS) OBJECTS_DIR=$(HANDOFF_LOGS)/objects \
   REPORTS_DIR=$(HANDOFF_LOGS)/reports run
@@ -66,13 +66,16 @@ $(HANDOFF_TOP_VIEWS) &: flow/write_block_views.tcl constraints/ipp_top/flow.sdc 
 	  grep '^views:' $(HANDOFF_LOGS)/block_views_$$name.log; lef=; \
 	done
 
-# Every file with its size in bytes and its SHA-256
+# Every file with its size in bytes and its SHA-256. HANDOFF_EXTRA may add
+# files that other targets wrote into the folder beforehand.
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(foreach view,.gds .def .odb .v .spef .lef $(HANDOFF_CORNERS:%=_%.lib) \
   $(HANDOFF_MODES:%=_%.sdc),$(HANDOFF_DIR)/$(level)/$(level)$(view)))
+HANDOFF_EXTRA ?=
+HANDOFF_GENERATOR ?= make handoff (handoff_views.mk)
 
-$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES)
-	(echo "# generated-by: make handoff (handoff_views.mk)"; \
-	  cd $(HANDOFF_DIR) && for file in $(HANDOFF_FILES:$(HANDOFF_DIR)/%=%); do \
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_EXTRA)
+	(echo "# generated-by: $(HANDOFF_GENERATOR)"; \
+	  cd $(HANDOFF_DIR) && for file in $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES) $(HANDOFF_EXTRA)); do \
 	    echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; done) > $@.new
 	mv $@.new $@
 	cat $@
