@@ -670,3 +670,32 @@ These items come with the views:
      - both levels timed as one netlist (``make flat``)
      - setup +21.1 ps at SS and hold +13.0 ps at FF in every mode
        (ipp_top-8)
+
+Release 1.1
+-----------
+
+Release 1.1 adds drop reason 7 (the source MAC is a group address), which
+the forwarding stage must accept like any other drop reason. Nothing else
+changes at the ports: latency, rate, ready rule, pins, pin order, outline,
+clock tree and power grid are those of release 1.0, and so are the port
+budgets and clock insertion given above.
+
+``make handoff-srcmac`` gathers the release 1.1 views into
+``build/handoff-1.1/`` in the same form as release 1.0's, from the ECO
+layouts (``make eco-all``), and ``make handoff-check-srcmac`` checks them.
+The slice's LEF is byte for byte release 1.0's. Besides the scan
+description and the spine pin order, which equal release 1.0's, the folder
+holds the list of each level's spare cells (``ipp_slice_spares.txt`` and
+``ipp_top_spares.txt``: name, cell, place, orientation and tie net),
+written by ``scripts/spare_list.py``.
+
+The spares are for a later change in metal alone. Each cluster has two
+NAND2, two NOR2, two inverters, a buffer, an AO22 with an inverter as a 2:1
+multiplexer (the library has none), an AO21, an OA21, an AO22, an OA22 and
+a plain flip-flop, all RVT, with every input on the cluster's tie cell and
+every output open. The slice has 10 clusters (140 spares and 10 ties) and
+the top 15 (210 spares and 15 ties), one in each of the six channels
+between slices and the rest spread over the spine and margins. The spares
+carry a do-not-touch flag, which the change that wires one must clear. The
+spare flip-flops have clock and D tied low and stand outside the scan
+chains; the chain check counts them apart.
