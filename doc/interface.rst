@@ -180,7 +180,9 @@ applies gives the decision.
    (IEEE 802.3, MAC frame format, Source Address field). Such a descriptor
    never recirculates. Its bridge-domain entry is still read, and the result
    is ignored. Second passes and table-write passes are not affected by this
-   rule.
+   rule, whatever the source MAC field of the pass holds (it holds the last
+   ``dsc_data`` taken while ``dsc_ready`` was high, which may be a group
+   address).
 
 3. The bridge-domain entry of the matching way is read. A parity error in
    either half gives error 9. An invalid entry gives drop 2.
