@@ -401,7 +401,13 @@ Sign-off configuration
 ----------------------
 
 ``signoff/ipp_slice.toml`` and ``signoff/ipp_top.toml`` include the locked
-limits of their level and add what follows the implementation:
+limits of their level and the level's shared settings
+(``signoff/ipp_slice.common.toml``, ``signoff/ipp_top.common.toml``), and
+name the design, the netlist, the layout and the power workload run. The
+release 1.1 configurations (``ipp_slice_srcmac.toml``, ``ipp_top_srcmac.toml``)
+include the same two files and add the frozen table against the release 1.0
+layout, the ECO's goals and, at the slice, the rule's mutants. The shared
+settings are what follows the implementation:
 
 - The four modes and their SDC files, ``func`` first.
 - The port budgets that the limits do not give, as ``[[timing.port]]``
