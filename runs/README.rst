@@ -208,3 +208,33 @@ in the files named in the first column.
      - not read
      - 0 beyond stock markers at both levels
      - layouts byte for byte those of ipp_slice-5 and ipp_top-8
+   * - ipp_slice_srcmac-1, release 1.1 slice ECO
+     - ipp_slice
+     - ECO on the routed 1.0 slice, whole sign-off: SIGNOFF PASS
+     - +5.5 (SS)
+     - 0
+     - +11.8 (FF)
+     - not read
+     - 0 (14,085 stock markers not judged)
+     - 10 logic cells added, 7 removed, 150 spares and ties, 0 moved
+   * - ipp_top_srcmac-1, release 1.1 top ECO
+     - ipp_top
+     - spares on the routed 1.0 top, whole sign-off: SIGNOFF FAIL on
+       gatesim (seed 3, assertion arming, since fixed) and levels
+     - +39.3 (func SS)
+     - 0
+     - +13.4 (FF)
+     - not read
+     - 0 (473,205 stock markers not judged)
+     - 225 spares and ties, nothing moved; IR drop 1.568%, 1.333%
+   * - release-1.1, clean clone of 83afa83
+     - both
+     - ``make signoff`` with ``--release``: SIGNOFF PASS for both releases'
+       configurations at both levels
+     - +39.3 (top), +5.5 (slice)
+     - 0
+     - +13.4 (top), +11.8 (slice)
+     - not read
+     - 0 beyond stock markers at both levels
+     - release 1.0 and 1.1 layouts byte for byte those of the working build;
+       flat setup +21.1, hold +13.0
