@@ -76,8 +76,8 @@ runs again with the release bars. Power is from those runs as well
 | Bridged 64-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | whole runs, bench |
 | Routed 80-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | whole runs, bench |
 | Bridged latency | at most 13 cycles | 12 (slice), 13 (top) | whole runs, bench |
-| Group source rule, every precedence case | drop 7 as the interface document gives | `group_source` passes at both levels, and on the top's final netlist (the 1.0 slice's netlist is refused) | whole runs, `make sim-srcmac` |
 | Routed latency | at most 26 cycles | 22 (slice), 23 (top) | whole runs, bench |
+| Group source rule, every precedence case | drop 7 as the interface document gives | `group_source` passes at both levels, and on the top's final netlist (the 1.0 slice's netlist is refused) | whole runs, `make sim-srcmac` |
 | Die area (goal at RTL freeze) | slice at most 11,400 um2, top 126,000 um2 | slice 11,244 um2, top 124,370 um2 (501.2 x 248.1 um) | whole runs, goals |
 | Slice cells | 24,000 planned, ceiling 48,000 | 9,910 at synthesis; 13,510 routed, 150 spares and ties among them | runs/ipp_slice_srcmac-1.rst, `make checks-srcmac` |
 | Top's own cells | 15,000 planned, ceiling 30,000 | 11,849 at synthesis; 20,873 routed, 225 spares and ties among them | `make checks-srcmac`, runs/ipp_top_srcmac-1.rst |
