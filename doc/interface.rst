@@ -144,7 +144,8 @@ carries the action, reason, way, ingress port and L3 hints, and zeros in bits
      - transit bridge domain's VNI differs from the interface's L3 VNI
    * - 7
      - drop
-     - source MAC is a group address (from release 1.1)
+     - source MAC is a group address (from release 1.1, ahead of code 1 from
+       release 1.2)
    * - 8
      - error
      - parity error in any of the four port-VLAN ways read
@@ -170,19 +171,24 @@ applies gives the decision.
 
 1. All four port-VLAN ways are read at ``index``. A parity error in any of
    them gives error 8, whether or not that way matches.
+
+   From release 1.2, a descriptor that passes rule 1 and whose source MAC has
+   its group bit set gives drop 7, whatever the port-VLAN, bridge-domain,
+   gateway and interface entries hold. A source address must be an individual
+   address (IEEE 802.3, MAC frame format, Source Address field), so such a
+   frame is invalid whatever the tables hold, and it is not counted as a
+   port-VLAN miss. The decision carries the matched way, or way 0 when no way
+   matches, with the ingress port and L3 hints. Such a descriptor never
+   recirculates. When a way matches, its bridge-domain entry is still read
+   and the result is ignored. With no match the bridge domain is not read,
+   as for drop 1. Second passes and table-write passes are not affected by
+   this rule, whatever the source MAC field of the pass holds (it holds the
+   last ``dsc_data`` taken while ``dsc_ready`` was high, which may be a group
+   address).
+
 2. Way w matches when its valid bit is set and its port and VLAN equal the
    descriptor's. With no match the decision is drop 1. With several, the
    lowest way wins.
-
-   From release 1.1, a descriptor that passes rule 2 and whose source MAC has
-   its group bit set gives drop 7, whatever the bridge-domain, gateway and
-   interface entries hold. A source address must be an individual address
-   (IEEE 802.3, MAC frame format, Source Address field). Such a descriptor
-   never recirculates. Its bridge-domain entry is still read, and the result
-   is ignored. Second passes and table-write passes are not affected by this
-   rule, whatever the source MAC field of the pass holds (it holds the last
-   ``dsc_data`` taken while ``dsc_ready`` was high, which may be a group
-   address).
 
 3. The bridge-domain entry of the matching way is read. A parity error in
    either half gives error 9. An invalid entry gives drop 2.
@@ -196,6 +202,10 @@ applies gives the decision.
    error 11, and an invalid interface entry gives drop 4. Otherwise the
    descriptor recirculates with the interface's VRF, transit bridge domain and
    L3 VNI.
+
+Release 1.1 applied the group source rule after rule 2: a descriptor with a
+group source MAC and no matching way gave drop 1, and one with a matching way
+gave drop 7. Release 1.0 has no group source rule.
 
 The gateway and interface parity bits are checked only where rule 5 or rule 8
 reads them. The second pass reads the transit bridge-domain entry. A parity

@@ -910,3 +910,36 @@ inputs tied low through tie cells and their outputs open. The spare flip-flops
 have clock and D tied and stand outside the scan chains, so the chain check
 counts them apart. Their names begin with ``spare_``, and the list of spares
 with their places is written with the hand-off views.
+
+Release 1.2
+-----------
+
+Release 1.2 moves the group source rule ahead of the port-VLAN miss. Release
+1.1 reports a first pass that has both a group source MAC and no matching
+port-VLAN way as drop 1, so invalid frames are counted among configuration
+misses. From release 1.2, such a pass gives drop 7. Error 8 still wins, and a
+group source with a matching way gives drop 7 as in release 1.1. The decision
+carries what drop 1 carried (way 0, the ingress port, the L3 hints and zeros
+in bits 47:4) with reason 7, the bridge domain is not read for it, and the
+dropped event pulses once. Second and write passes, latency, rate and the
+ready rule are unchanged. The interface document gives the precedence,
+section Decision rules.
+
+Edge 4 decides only error 8 and drop 1. At edge 5 the rule therefore reads
+"first pass, group bit, and edge 4 decided nothing or decided drop", where
+release 1.1 read "first pass, not decided at edge 4, group bit". Decided and
+action are already drop for drop 1, so only the four reason bits of the
+edge-5 verdict change their next state.
+
+Release 1.2 is built in metal alone on the release 1.1 layouts, with the
+spare cells that release 1.1 placed: no cell is added, removed, moved or
+resized, and the base layers stay as release 1.1 drew them. Its RTL, model,
+case generator, cases and bench changes are a second patch
+(``eco/srcfirst.patch``), which make applies on top of the first to a copy of
+its own. The slice ECO synthesizes the patched RTL, finds the registers whose
+next state changed, maps their new cones onto free spares near the loads,
+moves each used spare input from its tie cell to its new net, takes the old
+wires off the changed register pins, and routes the changed nets. Inputs that
+a used spare's function does not need stay on the tie, and a spare counts as
+used when its output drives a load. The gates left dead stay in place. The
+top takes the new slice views and changes nothing of its own.
