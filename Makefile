@@ -323,8 +323,9 @@ ci:
 	signoff run signoff/ipp_top.toml --early build/ipp_top/synth/ipp_top.v --out $(SIGNOFF_CI)/ipp_top.early
 
 # Every level from a clean checkout to GDS, then sign-off and the project's own
-# checks of what sign-off does not measure, for release 1.0 and then for the
-# release 1.1 ECO on its layouts. SIGNOFF_ARGS may add --release or the cores
+# checks of what sign-off does not measure, for release 1.0, then for the
+# release 1.1 ECO on its layouts and the release 1.2 metal-only ECO on
+# those. SIGNOFF_ARGS may add --release or the cores
 # (-j).
 SIGNOFF_ARGS ?=
 signoff:
@@ -339,6 +340,11 @@ signoff:
 	signoff run signoff/ipp_slice_srcmac.toml $(SIGNOFF_ARGS)
 	signoff run signoff/ipp_top_srcmac.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat-srcmac checks-srcmac checks-srcmac-cases sim-srcmac proofs-srcmac
+	$(MAKE) release-1.1-check
+	$(MAKE) srcfirst-all
+	signoff run signoff/ipp_slice_srcfirst.toml $(SIGNOFF_ARGS)
+	signoff run signoff/ipp_top_srcfirst.toml $(SIGNOFF_ARGS)
+	$(MAKE) flat-srcfirst checks-srcfirst checks-srcfirst-cases sim-srcfirst proofs-srcfirst check-inputs srcfirst-cases
 
 # Static IR drop maps of both levels from their sign-off runs, 2 um a pixel
 # at the top and 1 um at the slice, each scaled to its level's limit
@@ -362,3 +368,4 @@ include handoff_views.mk
 
 # Release 1.1 ECO, after the same
 include eco.mk
+include srcfirst.mk
