@@ -71,6 +71,7 @@ release-1.1-check:
 
 include tools/map.mk
 include srcfirst_checks.mk
+include hold_trace.mk
 
 # The cone as plain logic, mapped onto the masters that the spares offer,
 # checked against the resynthesized cone, and given the free spares nearest
