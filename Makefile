@@ -307,7 +307,8 @@ equiv: $(BUILD)/place/$(LEVEL).def
 	$(call equiv_run,$(LEVEL),$(BUILD_DIR)/place/$(LEVEL).v,$(EQUIV_DIR),$(SOURCES),$(SLOW_LIBS),$(BUILD_DIR)/synth/stages,$(PARAMETERS_$(LEVEL)),$(CLOCKS_$(LEVEL)))
 
 # The continuous-integration part: the benches, coverage and mutants at both levels, of
-# release 1.0 and of the release 1.1 patch, the
+# release 1.0 and of the release 1.1 and 1.2 patches, the bad cases of the
+# release 1.2 checks, the
 # slice through placement with its checks and equivalence, and the early
 # sign-off of each level (the slice placed, the top synthesized)
 SIGNOFF_CI = build/signoff-ci
@@ -317,6 +318,10 @@ ci:
 	$(MAKE) eco-sources
 	signoff run signoff/ipp_slice_srcmac.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_slice_srcmac
 	signoff run signoff/ipp_top_srcmac.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_top_srcmac
+	$(MAKE) srcfirst-sources
+	signoff run signoff/ipp_slice_srcfirst.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_slice_srcfirst
+	signoff run signoff/ipp_top_srcfirst.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_top_srcfirst
+	$(MAKE) spare-map-cases
 	$(MAKE) LEVEL=ipp_slice place check equiv
 	signoff run signoff/ipp_slice.toml --early build/ipp_slice/place/ipp_slice.def --out $(SIGNOFF_CI)/ipp_slice.early
 	$(MAKE) LEVEL=ipp_top synth
