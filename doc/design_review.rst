@@ -12,7 +12,8 @@ the interface document. Rows P1 to P4 come from a reading of the first full
 pass (documents, run records, constraints, flow scripts and layout pictures),
 and each names the run that shows its fix. Rows E1 to E5 come from the review
 of the release 1.1 plan, which adds the group source MAC rule as an ECO on the
-release 1.0 layouts.
+release 1.0 layouts. Rows M1 to M3 come from the review of the release 1.2
+plan, which moves that rule ahead of a port-VLAN miss in metal alone.
 
 The last column names the covering run. The slice bench's runs are
 ``workload``, ``bridged64``, ``latency``, ``backpressure`` (the ``dec_ready``
@@ -294,6 +295,36 @@ power-up, since sign-off takes at most twelve runs.
      - The ECO'd slice views go to a folder of their own, which the top's
        ECO, flat timing and the checks read. The 1.0 top keeps 1.0's views.
      - release 1.1 rebuild: 1.0's netlists, DEF and SPEF equal release 1.0's
+   * - M1
+     - The release 1.2 ECO starts from whatever make has just rebuilt as
+       release 1.1's slice. A 1.2 script where a 1.0 or 1.1 stamp reads it
+       would rerun the 1.1 ECO, and a drifted 1.1 would pass the 1.2 frozen
+       check, so "base layers unchanged" would no longer mean 1.1's masks.
+     - medium
+     - Release 1.1's netlists, DEF, SPEF and slice LEF have a committed
+       checksum file and a check, which the 1.2 ECO runs first. The 1.2
+       scripts sit in ``flow/srcfirst/``, and the 1.2 rules read release
+       1.1's files by path, so that no file date starts the 1.1 ECO again.
+     - ``make release-1.0-check release-1.1-check`` in the release 1.2 run,
+       ahead of ``make srcfirst-all``
+   * - M2
+     - A used spare with an input that its function does not need, left
+       open, passes equivalence (an undriven input reads 0) and the
+       structure check, and a floating CMOS input reaches silicon.
+     - medium
+     - Inputs that a used spare does not need stay on the cluster's tie, a
+       spare is used when its output drives a load, and a project check
+       requires every input pin of every cell to be on a driven net.
+     - ``make check-inputs`` on the release 1.2 slice, and its planted open
+       inputs (``make check-inputs-cases``); the spare list with used spares
+       marked (``make spare-list-cases``)
+   * - M3
+     - With the dead gates left in place, the old nets' wires may still
+       reach the changed register inputs and show as shorts.
+     - low
+     - The ECO destroys the wires of every net that a changed pin leaves,
+       and routes again those that keep loads.
+     - ``ipp_slice_srcfirst`` sign-off: routing and lvs
 
 Surviving mutants
 -----------------
