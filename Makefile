@@ -331,7 +331,8 @@ ci:
 # checks of what sign-off does not measure, for release 1.0, then for the
 # release 1.1 ECO on its layouts and the release 1.2 metal-only ECO on
 # those. SIGNOFF_ARGS may add --release or the cores
-# (-j).
+# (-j). The release 1.2 top's checks run even if its sign-off fails, and the
+# target then fails at the end.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) LEVEL=ipp_slice final views
@@ -348,8 +349,11 @@ signoff:
 	$(MAKE) release-1.1-check
 	$(MAKE) srcfirst-all
 	signoff run signoff/ipp_slice_srcfirst.toml $(SIGNOFF_ARGS)
-	signoff run signoff/ipp_top_srcfirst.toml $(SIGNOFF_ARGS)
+	rm -f $(SF_DIR)/top-signoff.failed
+	signoff run signoff/ipp_top_srcfirst.toml $(SIGNOFF_ARGS) || echo $$? > $(SF_DIR)/top-signoff.failed
 	$(MAKE) flat-srcfirst checks-srcfirst checks-srcfirst-cases sim-srcfirst proofs-srcfirst check-inputs srcfirst-cases
+	@if [ -e $(SF_DIR)/top-signoff.failed ]; then \
+	  echo "signoff: ipp_top_srcfirst was not signed off (build/signoff/ipp_top_srcfirst/report.json)"; exit 1; fi
 
 # Static IR drop maps of both levels from their sign-off runs, 2 um a pixel
 # at the top and 1 um at the slice, each scaled to its level's limit
