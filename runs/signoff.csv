@@ -19,6 +19,28 @@ ipp_slice,setup_slack_ns,0.004757
 ipp_slice,synth_cells,9894
 ipp_slice,timed_endpoints,36416
 ipp_slice,wire_length_um,96180.6
+ipp_slice_srcfirst,bench_bridged64_line_rate_pct,100
+ipp_slice_srcfirst,bench_bridged_latency_cycles,12
+ipp_slice_srcfirst,bench_mbist_window_end_ns,3185.59
+ipp_slice_srcfirst,bench_mbist_window_start_ns,109.535
+ipp_slice_srcfirst,bench_routed80_line_rate_pct,100
+ipp_slice_srcfirst,bench_routed_latency_cycles,22
+ipp_slice_srcfirst,bench_traffic_end_ns,4340
+ipp_slice_srcfirst,bench_traffic_start_ns,322.2
+ipp_slice_srcfirst,cell_area_um2,2403
+ipp_slice_srcfirst,core_area_um2,8077.73
+ipp_slice_srcfirst,die_area_um2,11243.9
+ipp_slice_srcfirst,excepted_endpoints,0
+ipp_slice_srcfirst,exceptions,8
+ipp_slice_srcfirst,hold_slack_change_ns,0.000157
+ipp_slice_srcfirst,hold_slack_ns,0.011961
+ipp_slice_srcfirst,period_ns,0.909
+ipp_slice_srcfirst,power_mw,32.9962
+ipp_slice_srcfirst,setup_slack_change_ns,0.000637
+ipp_slice_srcfirst,setup_slack_ns,0.006121
+ipp_slice_srcfirst,synth_cells,9863
+ipp_slice_srcfirst,timed_endpoints,36416
+ipp_slice_srcfirst,wire_length_um,96788.2
 ipp_slice_srcmac,bench_bridged64_line_rate_pct,100
 ipp_slice_srcmac,bench_bridged_latency_cycles,12
 ipp_slice_srcmac,bench_mbist_window_end_ns,3185.59
