@@ -85,6 +85,29 @@ ipp_top,setup_slack_ns,0.039272
 ipp_top,synth_cells,11849
 ipp_top,timed_endpoints,36982
 ipp_top,wire_length_um,585109
+ipp_top_srcfirst,bench_bridged64_line_rate_pct,100
+ipp_top_srcfirst,bench_bridged_latency_cycles,13
+ipp_top_srcfirst,bench_mbist_window_end_ns,14223.9
+ipp_top_srcfirst,bench_mbist_window_start_ns,12223.9
+ipp_top_srcfirst,bench_routed80_line_rate_pct,100
+ipp_top_srcfirst,bench_routed_latency_cycles,23
+ipp_top_srcfirst,bench_traffic_end_ns,11210.2
+ipp_top_srcfirst,bench_traffic_start_ns,7191.6
+ipp_top_srcfirst,cell_area_um2,3038.65
+ipp_top_srcfirst,core_area_um2,122756
+ipp_top_srcfirst,die_area_um2,124370
+ipp_top_srcfirst,excepted_endpoints,1491
+ipp_top_srcfirst,exceptions,17
+ipp_top_srcfirst,hold_slack_change_ns,0
+ipp_top_srcfirst,hold_slack_ns,0.013377
+ipp_top_srcfirst,max_delays_ns,0.909
+ipp_top_srcfirst,period_ns,0.909
+ipp_top_srcfirst,power_mw,278.501
+ipp_top_srcfirst,setup_slack_change_ns,0
+ipp_top_srcfirst,setup_slack_ns,0.039272
+ipp_top_srcfirst,synth_cells,11849
+ipp_top_srcfirst,timed_endpoints,36982
+ipp_top_srcfirst,wire_length_um,585188
 ipp_top_srcmac,bench_bridged64_line_rate_pct,100
 ipp_top_srcmac,bench_bridged_latency_cycles,13
 ipp_top_srcmac,bench_mbist_window_end_ns,14223.9
