@@ -262,3 +262,11 @@ spare-map-cases:
 # The bad cases of the release 1.2 checks. Only the mapping's cases need no
 # layout; the others also plant faults in release 1.1's slice.
 srcfirst-cases: spare-map-cases check-inputs-cases spare-list-cases
+
+# Picture of the slice ECO: the rerouted nets in magenta and the used spares
+# framed in cyan over the slice, with M4 and above hidden
+SF_PICTURE = runs/ipp_slice_srcfirst.png
+picture-srcfirst:
+	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(SF_SLICE_DIR)/ipp_slice.def IMAGE_START_DEF=$(SF_BASE_SLICE_DEF) \
+	  IMAGE_SPARES="$$(python3 -c "import json, sys; print(' '.join(spare['spare'] for spare in json.load(open(sys.argv[1]))['spares']))" $(SF_MAP))" \
+	  IMAGE_PNG=$(SF_PICTURE) IMAGE_WIDTH=800 IMAGE_HEIGHT=800 QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py

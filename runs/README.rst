@@ -238,3 +238,23 @@ in the files named in the first column.
      - 0 beyond stock markers at both levels
      - release 1.0 and 1.1 layouts byte for byte those of the working build;
        flat setup +21.1, hold +13.0
+   * - ipp_slice_srcfirst-1, release 1.2 slice ECO in metal
+     - ipp_slice
+     - 10 spares wired on the routed 1.1 slice, whole sign-off: SIGNOFF
+       FAIL on gatesim (cases that read unwritten SRAM, since fixed)
+     - +6.1 (SS)
+     - 0
+     - +12.0 (FF)
+     - not read
+     - 0 (14,114 stock markers not judged)
+     - no cell added, removed, moved or resized; 28 nets rerouted
+   * - ipp_top_srcfirst-1, release 1.2 top
+     - ipp_top
+     - release 1.1's top finished with the 1.2 slice, whole sign-off:
+       SIGNOFF FAIL on levels (the slice run above); frozen open (tool)
+     - +39.3 (func SS)
+     - 0
+     - +13.4 (FF)
+     - not read
+     - 0 (473,232 stock markers not judged)
+     - DEF, netlist and SPEF equal release 1.1's
