@@ -58,7 +58,13 @@ srcfirst-synth: $(SF_SLICE_NETLIST)
 # Registers whose next state changed against release 1.1's resynthesized
 # netlist, and the new netlist's cones that feed them
 SF_CONES = $(SF_SLICE)/eco/cones.json
-$(SF_CONES): $(SF_SLICE_NETLIST) $(SF_BASE_NETLIST) scripts/eco_cones.py
+# The scripts of the mapping, by content, so that a new checkout's file dates
+# start nothing again
+$(SF_STAMPS)/scripts.sha: FORCE
+	@$(STAMP) $@ --files scripts/eco_cones.py scripts/check_chains.py scripts/spare_map.py scripts/spare_list.py \
+	  scripts/check_inputs.py tools/spare_map.tcl tools/map.mk --values "$(SLOW_CELL_LIBS)"
+
+$(SF_CONES): $(SF_SLICE_NETLIST) $(SF_BASE_NETLIST) $(SF_STAMPS)/scripts.sha
 	mkdir -p $(dir $@)
 	python3 scripts/eco_cones.py --old $(SF_BASE_NETLIST) --new $(SF_SLICE_NETLIST) \
 	  --top ipp_slice --lib $(SLOW_CELL_LIBS) --out $@ | tee $(SF_SLICE)/eco/cones.log
@@ -80,7 +86,7 @@ SF_SPARE_MASTERS = NAND2x1 NOR2x1 INVx1 INVx2 BUFx2 AO21x1 AO22x1 OA21x2 OA22x2
 SF_MAP_LIBS = $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(SLOW_CELL_LIBS))
 SF_MAP = $(SF_SLICE)/eco/map.json
 
-$(SF_SLICE)/eco/mapped.v: $(SF_CONES) scripts/spare_map.py tools/spare_map.tcl tools/map.mk
+$(SF_SLICE)/eco/mapped.v: $(SF_CONES) $(SF_STAMPS)/scripts.sha
 	python3 scripts/spare_map.py cone --cones $(SF_CONES) --lib $(SLOW_CELL_LIBS) --out $(SF_SLICE)/eco/cone.v
 	cd $(SF_SLICE)/eco && MAP_LIBS="$(SF_MAP_LIBS)" MAP_CELLS="$(addsuffix _ASAP7_75t_R,$(SF_SPARE_MASTERS))" \
 	  MAP_SOURCE=cone.v MAP_NETLIST=mapped.v $(spare_map_run) > map.log 2>&1 || { tail -20 map.log; exit 1; }
