@@ -258,3 +258,15 @@ in the files named in the first column.
      - not read
      - 0 (473,232 stock markers not judged)
      - DEF, netlist and SPEF equal release 1.1's
+   * - release-1.2, clean clone of aec2f9f
+     - both
+     - ``make signoff`` with ``--release``: SIGNOFF PASS for releases 1.0
+       and 1.1 and for the release 1.2 slice; the release 1.2 top 30 passed,
+       failed frozen (start equals the final layout)
+     - +39.3 (top), +6.1 (slice)
+     - 0
+     - +13.4 (top), +12.0 (slice)
+     - not read
+     - 0 beyond stock markers at both levels
+     - release 1.2 layouts byte for byte those of the working build but the
+       GDS time stamps; flat setup +21.0, hold +13.1
