@@ -19,8 +19,8 @@ spares.
 
 ![ipp_top routed: eight slices in two rows about the spine](runs/ipp_top.png)
 
-The picture shows release 1.1's top with the M8 and M9 supply mesh hidden
-and each slice framed and named. The top's own cells are outlined in green,
+The picture shows release 1.1's top, whose layout release 1.2 keeps, with
+the M8 and M9 supply mesh hidden and each slice framed and named. The top's own cells are outlined in green,
 except fill, decap and tap cells (`make -o build/ipp_top_srcmac/final/ipp_top.def
 LEVEL=ipp_top BUILD=build/ipp_top_srcmac IMAGE_FROM=final
 IMAGE_PNG=runs/ipp_top.png image`; `IMAGE_FROM=eco` without `BUILD` draws
