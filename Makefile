@@ -10,7 +10,7 @@ NUM_CORES ?= $(NUM_CORES_$(LEVEL))
 SYNTH_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place cts route final eco views abstract image flat check equiv ci signoff drop-maps cell-counts clean FORCE
+.PHONY: all synth floorplan place cts route final eco views abstract image flat check equiv ci signoff drop-maps release-1.2-check cell-counts clean FORCE
 all: place
 
 include tools/tools.mk
@@ -331,8 +331,7 @@ ci:
 # checks of what sign-off does not measure, for release 1.0, then for the
 # release 1.1 ECO on its layouts and the release 1.2 metal-only ECO on
 # those. SIGNOFF_ARGS may add --release or the cores
-# (-j). The release 1.2 top's checks run even if its sign-off fails, and the
-# target then fails at the end.
+# (-j).
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) LEVEL=ipp_slice final views
@@ -348,12 +347,17 @@ signoff:
 	$(MAKE) flat-srcmac checks-srcmac checks-srcmac-cases sim-srcmac proofs-srcmac
 	$(MAKE) release-1.1-check
 	$(MAKE) srcfirst-all
+	$(MAKE) release-1.2-check
 	signoff run signoff/ipp_slice_srcfirst.toml $(SIGNOFF_ARGS)
-	rm -f $(SF_DIR)/top-signoff.failed
-	signoff run signoff/ipp_top_srcfirst.toml $(SIGNOFF_ARGS) || echo $$? > $(SF_DIR)/top-signoff.failed
+	signoff run signoff/ipp_top_srcfirst.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat-srcfirst checks-srcfirst checks-srcfirst-cases sim-srcfirst proofs-srcfirst check-inputs srcfirst-cases
-	@if [ -e $(SF_DIR)/top-signoff.failed ]; then \
-	  echo "signoff: ipp_top_srcfirst was not signed off (build/signoff/ipp_top_srcfirst/report.json)"; exit 1; fi
+
+# Release 1.2's netlists, DEF, SPEF, slice LEF and Liberty must rebuild byte
+# for byte. runs/release-1.2.sha256 holds their checksums, written by
+# sha256sum over the files of release 1.2's ECO as built from commit aec2f9f
+# (runs/release-1.2.rst).
+release-1.2-check:
+	sha256sum --strict -c runs/release-1.2.sha256
 
 # Static IR drop maps of both levels from their sign-off runs, 2 um a pixel
 # at the top and 1 um at the slice, each scaled to its level's limit

@@ -13,7 +13,8 @@ pass (documents, run records, constraints, flow scripts and layout pictures),
 and each names the run that shows its fix. Rows E1 to E5 come from the review
 of the release 1.1 plan, which adds the group source MAC rule as an ECO on the
 release 1.0 layouts. Rows M1 to M3 come from the review of the release 1.2
-plan, which moves that rule ahead of a port-VLAN miss in metal alone.
+plan, which moves that rule ahead of a port-VLAN miss in metal alone, and row
+M4 from a reading of its first release run.
 
 The last column names the covering run. The slice bench's runs are
 ``workload``, ``bridged64``, ``latency``, ``backpressure`` (the ``dec_ready``
@@ -325,6 +326,21 @@ power-up, since sign-off takes at most twelve runs.
      - The ECO destroys the wires of every net that a changed pin leaves,
        and routes again those that keep loads.
      - ``ipp_slice_srcfirst`` sign-off: routing and lvs
+   * - M4
+     - The release 1.2 top's configuration asked the frozen check to judge
+       an unchanged layout: the top's DEF, netlist and SPEF are release
+       1.1's byte for byte, so sign-off stops with "frozen.start is the
+       final layout itself" and the top cannot pass with the release bars.
+       A pending row blamed the tool; frozen compares a fix or an ECO with
+       its start, and the top is neither, so the check was right.
+     - medium
+     - No frozen table in the release 1.2 top's configuration, and no
+       pending row. The top's byte comparison with release 1.1's checksums
+       (``make srcfirst-top``) stays as the record that its own layout is
+       unchanged; its goals keep the slack changes.
+     - the release 1.2 top's whole sign-off run with ``--release`` in the
+       release 1.2 run from a clean checkout, which signs off all six
+       configurations
 
 Surviving mutants
 -----------------

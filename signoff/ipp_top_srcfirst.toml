@@ -17,17 +17,13 @@ slice_report = "build/signoff/ipp_slice_srcfirst/report.json"
 # Power workload: the bench's workload run on the patched cases
 power_run = "test=workload,cases=cases"
 
-# The top changes nothing of its own. Its DEF, netlist and SPEF equal
-# release 1.1's byte for byte, which make srcfirst-top checks, so frozen
-# finds the start to be the final layout itself (signoff/pending).
-[frozen]
-start = "build/ipp_top_srcmac/final/ipp_top.def"
-keep = ["netlist", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.2 changes the slice alone, in metal"
+# The top is release 1.1's layout with the release 1.2 slice's views and
+# GDS. It is neither a fix nor an ECO of its own, so this configuration has
+# no frozen table: its DEF, netlist and SPEF equal release 1.1's byte for
+# byte, which make srcfirst-top checks against release 1.1's checksums.
 
-# The ECO's own targets. Slacks stay within 3 ps of release 1.1's sign-off
-# (setup 39.272 ps, hold 13.377 ps, run ipp_top_srcmac-1). The cell and net
-# counts come from frozen, which cannot run on an unchanged layout.
+# Release 1.2's targets at the top. Slacks stay within 3 ps of release 1.1's
+# sign-off (setup 39.272 ps, hold 13.377 ps, run ipp_top_srcmac-1).
 [[goal]]
 figure = "setup_slack_change_ns"
 value = "setup_slack_ns - 0.039272"
