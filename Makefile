@@ -14,12 +14,13 @@ FLOW_HOME ?= /opt/orfs/flow
 all: place
 
 include tools/tools.mk
+include compact.mk
 include checks.mk
 include tools/sim.mk
 include handoff.mk
 include proofs.mk
 
-BUILD = build/$(LEVEL)
+BUILD = build/$(LEVEL)$(VARIANT_SUFFIX)
 BUILD_DIR = $(CURDIR)/$(BUILD)
 STAMPS = $(BUILD)/stamps
 RESULTS = $(BUILD_DIR)/orfs/results/asap7/$(LEVEL)/base
@@ -27,7 +28,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 STAMP = python3 scripts/stamp.py
 
 # Sources and the constraints that synthesis and layout share
-SOURCES = $(shell python3 scripts/design_files.py $(LEVEL))
+SOURCES = $(or $(VARIANT_SOURCES),$(shell python3 scripts/design_files.py $(LEVEL)))
 FLOW_SDC ?= $(firstword $(wildcard constraints/$(LEVEL)/flow.sdc) constraints/$(LEVEL)/func.sdc)
 # The RTL's own default holds unless RECIRC_DEPTH is given
 PARAMETERS_ipp_slice = $(if $(RECIRC_DEPTH),RECIRC_DEPTH=$(RECIRC_DEPTH))
@@ -56,7 +57,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DL
 
 # The stock flow, one stage at a time, on the layout tool of tools/tools.mk
 ORFS_MAKE = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -f $(FLOW_HOME)/Makefile
-ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(BUILD_DIR)/orfs \
+ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(BUILD_DIR)/orfs \
   FLOW_BUILD=$(BUILD_DIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(DONT_USE)' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -105,25 +106,25 @@ cell-counts: FORCE
 	done
 
 # Floorplan: die, macros, pins, taps, grid and scan flops
-FLOORPLAN_INPUTS = flow/floorplan.py flow/floorplan_$(LEVEL:ipp_%=%).py flow/$(LEVEL)/config.mk \
+FLOORPLAN_INPUTS = $(VARIANT_FLOORPLAN_INPUTS) flow/floorplan.py flow/floorplan_$(LEVEL:ipp_%=%).py flow/$(LEVEL)/config.mk \
   flow/write_views.tcl flow/report_timing.tcl flow/check_stage.tcl $(BLOCK_VIEWS_$(LEVEL)) \
   $(filter-out $(foreach stage,place cts route final eco report write,flow/$(LEVEL)/$(stage)%),$(wildcard flow/$(LEVEL)/*.tcl))
 
 # The top places the slice by its final views once they exist, else by its abstract.
 # SLICE_VIEWS_DIR may name a copy of the final views, which the top's flow reads too.
-SLICE_VIEWS_DIR ?= build/ipp_slice/final
+SLICE_VIEWS_DIR ?= $(SLICE_BUILD)/final
 SLICE_FINAL_VIEWS = $(wildcard $(foreach view,.lef _slow.lib _fast.lib .gds,$(SLICE_VIEWS_DIR)/ipp_slice$(view)))
-BLOCK_VIEWS_ipp_top = $(or $(SLICE_FINAL_VIEWS),build/ipp_slice/abstract/ipp_slice.lef)
+BLOCK_VIEWS_ipp_top = $(or $(SLICE_FINAL_VIEWS),$(SLICE_BUILD)/abstract/ipp_slice.lef)
 ifeq ($(LEVEL),ipp_top)
-build/ipp_slice/abstract/ipp_slice.lef: FORCE
-	$(MAKE) LEVEL=ipp_slice abstract
+$(SLICE_BUILD)/abstract/ipp_slice.lef: FORCE
+	$(MAKE) LEVEL=ipp_slice $(if $(VARIANT),VARIANT=$(VARIANT)) abstract
 endif
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha $(BLOCK_VIEWS_$(LEVEL)) FORCE
-	@$(STAMP) $@ --files $(STAMPS)/synth.sha $(FLOORPLAN_INPUTS) --values "$(NUM_CORES)" "$(FLOW_HOME)"
+	@$(STAMP) $@ --files $(STAMPS)/synth.sha $(FLOORPLAN_INPUTS) --values "$(NUM_CORES)" "$(FLOW_HOME)" $(VARIANT_FLOORPLAN_VALUES)
 
 $(BUILD)/floorplan/$(LEVEL).def: $(STAMPS)/floorplan.sha $(NETLIST) $(BLOCK_VIEWS_$(LEVEL))
-	python3 flow/floorplan.py $(LEVEL) --netlist $(NETLIST) --lef $(LEFS) --out $(BUILD)/floorplan
+	$(or $(VARIANT_FLOORPLAN),python3 flow/floorplan.py $(LEVEL) --netlist $(NETLIST) --lef $(LEFS) --out $(BUILD)/floorplan)
 	rm -rf $(BUILD_DIR)/orfs && mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
@@ -134,7 +135,7 @@ floorplan: $(BUILD)/floorplan/$(LEVEL).def
 
 # Placement, with the scan chain stitched after global placement
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	@$(STAMP) $@ --files $(STAMPS)/floorplan.sha $(wildcard flow/$(LEVEL)/place*.tcl)
+	@$(STAMP) $@ --files $(STAMPS)/floorplan.sha $(wildcard flow/$(LEVEL)/place*.tcl $(if $(VARIANT),$(VARIANT_DIR)/place*.tcl))
 
 $(BUILD)/place/$(LEVEL).def: $(STAMPS)/place.sha $(BUILD)/floorplan/$(LEVEL).def
 	$(ORFS) do-place
@@ -150,7 +151,7 @@ place: $(BUILD)/place/$(LEVEL).def
 
 # Clock tree
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	@$(STAMP) $@ --files $(STAMPS)/place.sha $(wildcard flow/$(LEVEL)/cts*.tcl)
+	@$(STAMP) $@ --files $(STAMPS)/place.sha $(wildcard flow/$(LEVEL)/cts*.tcl $(if $(VARIANT),$(VARIANT_DIR)/cts*.tcl))
 
 $(BUILD)/cts/$(LEVEL).def: $(STAMPS)/cts.sha $(BUILD)/place/$(LEVEL).def
 	$(ORFS) do-cts
@@ -160,7 +161,7 @@ cts: $(BUILD)/cts/$(LEVEL).def
 
 # Routing
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	@$(STAMP) $@ --files $(STAMPS)/cts.sha $(wildcard flow/$(LEVEL)/route*.tcl)
+	@$(STAMP) $@ --files $(STAMPS)/cts.sha $(wildcard flow/$(LEVEL)/route*.tcl $(if $(VARIANT),$(VARIANT_DIR)/route*.tcl))
 
 $(BUILD)/route/$(LEVEL).def: $(STAMPS)/route.sha $(BUILD)/cts/$(LEVEL).def
 	$(ORFS) do-route
@@ -170,7 +171,7 @@ route: $(BUILD)/route/$(LEVEL).def
 
 # Final database, GDS and netlist
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
-	@$(STAMP) $@ --files $(STAMPS)/route.sha $(wildcard flow/$(LEVEL)/final*.tcl)
+	@$(STAMP) $@ --files $(STAMPS)/route.sha $(wildcard flow/$(LEVEL)/final*.tcl $(if $(VARIANT),$(VARIANT_DIR)/final*.tcl))
 
 $(BUILD)/final/$(LEVEL).def: $(STAMPS)/final.sha $(BUILD)/route/$(LEVEL).def
 	$(ORFS) do-finish $(RESULTS)/6_final.gds
@@ -290,7 +291,7 @@ flat: $(FLAT_TOP) $(SLICE_VIEWS_DIR)/ipp_slice.def
 check: $(BUILD)/place/$(LEVEL).def
 	for mode in func shift capture mbist; do \
 	  log=$(BUILD)/place/check_stage_$$mode.log; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_3_place_$$mode \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(CHECK_STAGE_TCL) RUN_LOG_NAME_STEM=check_3_place_$$mode \
 	    VIEW_STAGE=3_place VIEW_OUT=$(BUILD_DIR)/place/$(LEVEL).$$mode CHECK_SDC=$(CURDIR)/constraints/$(LEVEL)/$$mode.sdc \
 	    > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	  grep '^check: ' $$log; \
@@ -299,7 +300,7 @@ check: $(BUILD)/place/$(LEVEL).def
 
 CHECK_FLOORPLAN_ipp_slice = python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/floorplan.json \
   --start $(BUILD)/floorplan/$(LEVEL).def --placed $(BUILD)/place/$(LEVEL).def \
-  --config flow/$(LEVEL)/config.mk --lef $(LEFS)
+  --config $(FLOW_CONFIG) --lef $(LEFS)
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR = $(realpath $(BUILD))/equiv
