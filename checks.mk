@@ -25,7 +25,15 @@ CHECK_SPINE_COMPARE ?= cmp
 spine_fresh = $(CHECK_OUT)/spine_pins.txt
 spine_compare = python3 scripts/spine_pins.py --lef $(CHECK_SLICE_LEF) --def $(CHECK_SPINE_TOP)/ipp_top.def \
   --netlist $(CHECK_SPINE_TOP)/ipp_top.v -o $(spine_fresh) > /dev/null && $(CHECK_SPINE_COMPARE) $(spine_fresh) $(1)
-spine_current = mkdir -p $(CHECK_OUT) && $(call spine_compare,doc/spine_pins.txt)
+CHECK_SPINE_COMMITTED ?= doc/spine_pins.txt
+spine_current = mkdir -p $(CHECK_OUT) && $(call spine_compare,$(CHECK_SPINE_COMMITTED))
+
+# The slice's floorplan and the top's feed points of the release checked
+CHECK_PLAN ?= build/ipp_slice/floorplan
+CHECK_PLACED ?= build/ipp_slice/place
+CHECK_FLOW_CONFIG ?= flow/ipp_slice/config.mk
+CHECK_SOURCES ?= build/ipp_top/floorplan/supply_sources.toml
+CHECK_COMMON ?= signoff/ipp_top.common.toml
 
 # Run one check and go on after a failure. The TAP's own flops stand off the
 # chains by design, and spare flops (spare_*) must stand off them.
@@ -36,14 +44,15 @@ checks:
 	echo "checks: ipp_slice at $(or $(CHECK_SLICE),no built stage), ipp_top at $(or $(CHECK_TOP),no built stage)"; \
 	$(call check_run,python3 scripts/count_cells.py $(CHECK_SLICE).def --slvt-limit 28) \
 	$(call check_run,python3 scripts/count_cells.py $(CHECK_TOP).def --slvt-limit 28 --block ipp_slice=$(CHECK_SLICE).def) \
-	$(call check_run,python3 scripts/check_floorplan.py --floorplan build/ipp_slice/floorplan/floorplan.json \
-	  --start build/ipp_slice/floorplan/ipp_slice.def --placed build/ipp_slice/place/ipp_slice.def \
-	  --config flow/ipp_slice/config.mk --lef $(LEFS)) \
+	$(call check_run,python3 scripts/check_floorplan.py --floorplan $(CHECK_PLAN)/floorplan.json \
+	  --start $(CHECK_PLAN)/ipp_slice.def --placed $(CHECK_PLACED)/ipp_slice.def \
+	  --config $(CHECK_FLOW_CONFIG) --lef $(LEFS)) \
 	$(call check_run,python3 scripts/check_channels.py $(CHECK_TOP).def --lef $(CHECK_SLICE_LEF)) \
 	$(call check_run,python3 scripts/check_chains.py $(CHECK_SLICE).v --chains 1) \
 	$(call check_run,python3 scripts/check_chains.py $(CHECK_TOP).v --chains 8 --block ipp_slice=$(CHECK_SLICE).v \
 	  --off-chain u_tap) \
-	$(call check_run,python3 scripts/splice_sources.py build/ipp_top/floorplan/supply_sources.toml signoff/ipp_top.common.toml --check) \
+	$(call check_run,python3 scripts/splice_sources.py $(CHECK_SOURCES) $(CHECK_COMMON) --check) \
+	$(CHECK_EXTRA) \
 	$(call check_run,python3 scripts/check_port_skew.py $(FLAT_OUT)/func.slow.port_registers.txt $(FLAT_OUT)/func.fast.port_registers.txt) \
 	$(call check_run,python3 scripts/check_ir_budget.py $(CHECK_IR_TOP) $(CHECK_IR_SLICE)) \
 	$(call check_run,$(spine_current)) \

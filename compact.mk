@@ -74,3 +74,4 @@ grid-trial:
 	$(MAKE) LEVEL=ipp_slice VARIANT=compact views
 	python3 flow/compact/grid_trial.py flow/compact/grid_trial.json --out $(GRID_TRIAL)/top --jobs 3 --threads 4 --pnr $(PNR_EXE)
 	python3 flow/compact/slice_trial.py flow/compact/grid_trial.json --out $(GRID_TRIAL)/slice --jobs 3 --threads 4 --pnr $(PNR_EXE)
+include compact_checks.mk
