@@ -28,7 +28,7 @@ CP_FLOORPLAN_ipp_slice = python3 flow/compact/floorplan_slice.py --die $(CP_SLIC
 CP_FLOORPLAN_ipp_top = python3 flow/compact/floorplan_top.py --netlist $(NETLIST) --lef $(LEFS) \
   --slice-lef $(firstword $(filter %.lef,$(BLOCK_VIEWS_ipp_top))) --grid $(CP_TOP_GRID) --out $(BUILD)/floorplan
 
-.PHONY: compact-sources compact-slice-plan check-compact-plan check-compact-plan-cases grid-trial
+.PHONY: compact-sources compact-slice-plan check-compact-plan check-compact-plan-cases grid-trial grid-trial-maps
 
 # The sources first, then any stage of a level by VARIANT=compact
 compact-sources:
@@ -75,3 +75,17 @@ grid-trial:
 	python3 flow/compact/grid_trial.py flow/compact/grid_trial.json --out $(GRID_TRIAL)/top --jobs 3 --threads 4 --pnr $(PNR_EXE)
 	python3 flow/compact/slice_trial.py flow/compact/grid_trial.json --out $(GRID_TRIAL)/slice --jobs 3 --threads 4 --pnr $(PNR_EXE)
 include compact_checks.mk
+
+# Pictures of the trial: where the top's straps lose power on the first die
+# and on the derivative, and the derivative slice's drop with the first die's
+# straps and with its own
+grid-trial-maps:
+	python3 scripts/grid_loss_map.py $(GRID_TRIAL)/top/first_die/VDD.current.csv --width M8=2.0 --width M9=2.2 \
+	  --width M7=0.544 --size 501.228 248.13 --step 3.24 --zoom 2 --out runs/grid-loss-first-die.png
+	python3 scripts/grid_loss_map.py $(GRID_TRIAL)/top/derivative/VDD.current.csv --width M8=2.0 --width M9=2.2 \
+	  --width M7=0.544 --size 439.884 222.21 --step 3.24 --zoom 2 --out runs/grid-loss-derivative.png
+	for case in s96x88_straps_5.4 s96x88_straps_2.7; do \
+	  python3 scripts/drop_map.py --vdd $(GRID_TRIAL)/slice/$$case/drop/VDD.voltage.csv \
+	    --vss $(GRID_TRIAL)/slice/$$case/drop/VSS.voltage.csv --limit 0.6 --step 1.0 --size 96 88 \
+	    --out runs/slice-drop-$$case.png || exit 1; \
+	done
