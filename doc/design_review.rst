@@ -14,7 +14,9 @@ and each names the run that shows its fix. Rows E1 to E5 come from the review
 of the release 1.1 plan, which adds the group source MAC rule as an ECO on the
 release 1.0 layouts. Rows M1 to M3 come from the review of the release 1.2
 plan, which moves that rule ahead of a port-VLAN miss in metal alone, and row
-M4 from a reading of its first release run.
+M4 from a reading of its first release run. Rows D1 to D5 come from the
+review of the release 2.0 plan, which puts release 1.2's function on a
+smaller die.
 
 The last column names the covering run. The slice bench's runs are
 ``workload``, ``bridged64``, ``latency``, ``backpressure`` (the ``dec_ready``
@@ -341,6 +343,66 @@ power-up, since sign-off takes at most twelve runs.
      - the release 1.2 top's whole sign-off run with ``--release`` in the
        release 1.2 run from a clean checkout, which signs off all six
        configurations
+   * - D1
+     - 278.5 mW on about 105,100 um2 instead of 124,370 um2: scaled by
+       current density, the first die's top grid (1.568%, with M8 at its
+       widest carrying 58% of the loss) would drop about 1.85% against the
+       1.8% limit, and more bumps at the fixed 50 um pitch do not help.
+     - high
+     - A grid trial on the floorplanned derivative top, with the slices at
+       their measured power, before the slice's outline was frozen, each
+       lever named with its gain. The slice's straps at 2.7 um were the lever
+       that counts; the outline is the smallest of the 8 um family, bounded
+       by the macro band, and saves 21.4% of the first die's area.
+     - the grid trial's record (``make grid-trial``), then the derivative
+       top's whole sign-off run and the combined drop in ``make
+       checks-compact``
+   * - D2
+     - 6,040 um2 at 69% needs an 8,750 um2 core, a die of about 9,270 um2
+       with the generator's margins, over the 9,200 um2 bound: the
+       arithmetic left out the core margins.
+     - medium
+     - The die is the generator's input and the utilization its output; the
+       derivative's utilization target is the one its generator reports for
+       the trial's die (75.4% at 96 x 88 um).
+     - the generator's report and the floorplan check on the derivative
+       (``make check-compact-plan``, and ``make checks-compact`` on the
+       placed slice)
+   * - D3
+     - The interface macro placed R0 beside the upper bridge-domain half
+       would put its 139 M4 pins against that macro's pinless east edge and
+       its obstruction, where they cannot be routed.
+     - high
+     - A pin channel of its own west of the interface, sized by pin count
+       (3.1 um), with the gateway MAC above the interface opening its west
+       pins onto that channel's mouth. The gateway MAC stands 1.08 um above
+       the interface, because abutted the router left one interface pin
+       beside its corner unrouted.
+     - the floorplan check (a pin edge must face a channel or the logic),
+       and the derivative slice's routing with no violation left
+   * - D4
+     - The floorplan check encodes the first die's band: on the derivative
+       it would report the gateway MAC off the band, the interface and
+       gateway MAC as no facing pair and a channel of -16.72 um, and its
+       chain check counts spare flops placed before routing.
+     - medium
+     - The check takes each macro's position, orientation, pin edge and
+       partner from the plan that the generator writes, and counts spare
+       flops apart from the chain.
+     - ``make check-compact-plan`` passing and ``make
+       check-compact-plan-cases`` failing on four bad plans (the interface
+       mirrored or abutted, a pair abutted, the gateway MAC mirrored), both
+       in CI
+   * - D5
+     - The specification's starting utilization is 56%; the derivative
+       starts higher, and no sign-off item states its target.
+     - low (kept)
+     - The first die keeps 56%. The derivative's section of the
+       specification states its own targets, in the direction the
+       specification gives, and its configurations carry goals on the die
+       areas that the trial chose.
+     - the specification's release 2.0 section and the goals of
+       ``signoff/ipp_slice_compact.toml`` and ``signoff/ipp_top_compact.toml``
 
 Surviving mutants
 -----------------

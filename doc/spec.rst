@@ -943,3 +943,112 @@ wires off the changed register pins, and routes the changed nets. Inputs that
 a used spare's function does not need stay on the tie, and a spare counts as
 used when its output drives a load. The gates left dead stay in place. The
 top takes the new slice views and changes nothing of its own.
+
+Release 2.0
+-----------
+
+Release 2.0 is a derivative with release 1.2's function on a smaller die.
+Nothing of the function changes: the RTL, recirculation depth, ports,
+clocks, modes, constraints, port budgets, benches and cases are release
+1.2's. The slice's macro arrangement and outline, the top's outline and the
+supply grid are new, and so is every layout built on them. The first die
+keeps its own targets, 56% starting utilization among them; the derivative's
+targets are listed below.
+
+Derivative slice
+~~~~~~~~~~~~~~~~
+
+The first die's band of eight macros needs 100.3 um of width, which does
+not fit a slice near 2:1 at the derivative's size. The gateway MAC therefore
+leaves the band and stands above the interface macro. The band holds, west
+to east, ways 0 and 1, ways 2 and 3 and the bridge-domain halves, each pair
+MY and R0 facing its shared pin channel, and then the interface, placed R0
+with a pin channel of its own west of it, because its pins are on its west
+edge and the upper bridge-domain half's east edge has none. The gateway MAC
+stands 1.08 um above the interface, R0, its pins on its west edge facing the
+mouth of that channel and the logic. Without the gap the router could not
+reach one interface pin beside the gateway MAC's corner. The logic fills the
+rest of the core, an L around the gateway MAC. Pins keep their edges and
+their shares of each edge.
+
+The slice is 96 x 88 um. With the first die's margins (1.08 um west, east
+and north, 2.16 um south) and the core trimmed to whole sites and rows, the
+core is 93.798 x 84.51 um = 7,927 um2. Cells with scan flops take 2,085 um2,
+taps about 16 um2 and macros 3,872 um2, so the starting utilization is
+(2,085 + 16 + 3,872) / 7,927 = 75.4%. The band takes 4 x 8.36 + 3 x 16.72 =
+83.6 um of macros and 10.2 um of channels: 2.0 um for each pair of ways,
+3.1 um for the bridge-domain halves and 3.1 um for the interface, shared out
+by pin count as on the first die, with the width left over given mostly to
+the narrow channels. A 94 um slice could not hold the band with channels as
+wide as the first die's for the same pins (92.5 um against a 91.8 um core).
+
+::
+
+     north (outer) edge
+     dsc_valid  dsc_data  dsc_ready        dec_valid  dec_data  dec_ready
+    +------------------------------------------------------------------+
+    |                                                                  |
+    |                        logic                          +--------+ |
+    |                                                      :| GW R0  | |
+    |                                                       +--------+ |
+    |  +---+ +---+   +---+ +---+   +-----+ +-----+        +--------+ |
+    |  |W0 |:|W1 |   |W2 |:|W3 |   |BD lo|:|BD hi|       :| IF R0  | |
+    |  |MY |:|R0 |   |MY |:|R0 |   | MY  |:| R0  |       :|        | |
+    |  +---+ +---+   +---+ +---+   +-----+ +-----+        +--------+ |
+    +------------------------------------------------------------------+
+     south (spine) edge
+     W0 to W3 port-VLAN ways, BD bridge domain, IF interface, GW gateway
+     MAC, ':' pin edge. 96 um wide and 88 um high, not to scale; the band
+     fills the core's width and the gateway MAC stands at its east end.
+
+The slice's M5 and M6 straps are 2.7 um apart, half the first die's pitch,
+for the higher current density (the grid trial's record). The slice still
+routes on M1 to M6 with its power pins on M6. Spare cells go in after
+detailed placement, about 1% of the cells in clusters spread over the logic
+area, as on the first die.
+
+Derivative top
+~~~~~~~~~~~~~~
+
+The top's outline follows from the slice by the first die's rules:
+
+- width: 12.0 (west margin) + 4 x 96.0 (slices) + 3 x 9.6 (channels) +
+  15.084 (east margin) = 439.884 um,
+- height: 18.008 (south strip) + 88.0 + 9.96 (spine) + 88.0 + 18.242 (north
+  strip) = 222.21 um,
+
+so 97,747 um2 at 1.98:1, 21.4% less than the first die's 124,370 um2. The
+slices, rows, strips, channels and regions keep their roles. Bumps stay on
+the 50 um grid over the whole top, VDD and VSS alternating, 9 x 5 = 45.
+
+The same current on about 21% less area raises the current density by
+about 27%. The top keeps the first die's M8 and M9 mesh and drops 17 M7
+sets onto each slice column (20 no longer fit it). The grid trial found the
+slice's denser straps to be the lever that counts at the top too: sign-off
+takes a slice's current at its middle, and the straps feed the middle
+through more cuts. The trial gives 1.12% (VDD) and 1.27% (VSS) at the top
+and 0.21% in the slice at the workload, against the trial's bounds of 1.7%
+and 0.55% and the specification's 1.8% and 0.6%. The top's hold padding is
+repaired on global-route parasitics, not with the clock tree.
+
+Derivative targets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+   * - slice die
+     - 96 x 88 um (8,448 um2), 75.4% starting utilization (within 1 point)
+   * - top die
+     - 439.884 x 222.21 um (97,747 um2), 1.9:1 to 2.1:1, channels and spine
+       at most 10 um
+   * - static drop at the workload
+     - slice 0.6%, top 1.8%; both levels at most 3% per rail at 1.25 times
+       the workload
+   * - everything else
+     - as on the first die: timing in four modes at SS and FF at both levels
+       and flat, latency and rate, chains within 2%, faults found in each
+       macro shape, SLVT at most 28%, port registers within 30 ps of their
+       mean
