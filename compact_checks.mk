@@ -112,4 +112,54 @@ hold-trace-compact:
 	python3 scripts/hold_classes.py --def $(CP_TOP_DIR)/ipp_top.def --netlist $(CP_TOP_DIR)/ipp_top.v \
 	  --stages $(foreach stage,$(CP_HOLD_STAGES),$(CP_HOLD)/stages/$(notdir $(subst eco/6_final,eco,$(stage))).txt) \
 	  --eco-stage eco --eco-log $(CP_TOP)/eco/eco.log --timing $(CP_HOLD)/timing --modes $(HOLD_MODES) --corners $(HOLD_CORNERS) \
-	  --table $(CP_HOLD)/hold_buffers.tsv --record runs/hold-buffers-2.0.rst
+	  --table $(CP_HOLD)/hold_buffers.tsv --record runs/hold-buffers-2.0.rst --release "release 2.0" \
+	  --generator "make hold-trace-compact" --late-stage "a later change" \
+	  --provenance "The stage databases are the derivative's own, from the same build as its final views."
+
+# Hand-off views of release 2.0 in a folder of their own, with the scan
+# description, spine pin order and spare lists
+.PHONY: handoff-compact handoff-check-compact handoff-lists-compact
+CP_HANDOFF = build/handoff-2.0
+CP_SPARES = $(CP_HANDOFF)/ipp_slice/ipp_slice_spares.txt $(CP_HANDOFF)/ipp_top/ipp_top_spares.txt
+cp_orfs = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/compact/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2)/orfs \
+  FLOW_BUILD=$(CURDIR)/$(2) NUM_CORES=$(NUM_CORES_$(1)) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(DONT_USE)' \
+  FLOW_SDC=$(abspath constraints/$(1)/flow.sdc) \
+  -o $(CURDIR)/$(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v -o $(CURDIR)/$(2)/orfs/results/asap7/$(1)/base/1_2_yosys.sdc
+CP_HANDOFF_SETTINGS = HANDOFF_DIR=$(CP_HANDOFF) HANDOFF_SLICE=$(CP_SLICE_DIR) HANDOFF_TOP=$(CP_TOP_DIR) \
+  HANDOFF_LAYOUT_ipp_slice=$(abspath $(CP_SLICE_DIR)) HANDOFF_LAYOUT_ipp_top=$(abspath $(CP_TOP_DIR)) \
+  HANDOFF_RESULTS_ipp_slice=$(abspath $(CP_SLICE)/orfs/results/asap7/ipp_slice/base) \
+  HANDOFF_RESULTS_ipp_top=$(abspath $(CP_TOP)/orfs/results/asap7/ipp_top/eco) \
+  'HANDOFF_ORFS_ipp_slice=$$(call cp_orfs,ipp_slice,$(CP_SLICE))' \
+  'HANDOFF_ORFS_ipp_top=$$(call cp_orfs,ipp_top,$(CP_TOP)) FLOW_VARIANT=eco SLICE_VIEWS_DIR=$(abspath $(CP_SLICE_DIR))' \
+  'HANDOFF_EXTRA=$(addprefix $(CP_HANDOFF)/,ipp_top.scan spine_pins.txt) $(CP_SPARES)' \
+  'HANDOFF_GENERATOR=make handoff-compact (compact_checks.mk)'
+
+handoff-compact:
+	@$(call srcmac_inputs,$(CP_SLICE_FILES) $(CP_TOP_FILES))
+	$(MAKE) --no-print-directory scan-description spine-pins $(CP_HANDOFF_SETTINGS)
+	mkdir -p $(dir $(CP_SPARES))
+	python3 scripts/spare_list.py $(CP_SLICE_DIR)/ipp_slice.def -o $(word 1,$(CP_SPARES)) --used --lef $(SPARES_LEFS)
+	python3 scripts/spare_list.py $(CP_TOP_DIR)/ipp_top.def -o $(word 2,$(CP_SPARES)) --used --lef $(SPARES_LEFS)
+	$(MAKE) --no-print-directory handoff $(CP_HANDOFF_SETTINGS)
+	$(MAKE) --no-print-directory -k handoff-check handoff-lists-compact $(CP_HANDOFF_SETTINGS)
+
+# Write the lists again from the handed-off layouts and compare, and hold the
+# spine pin order to the committed one
+CP_HANDOFF_CHECK = $(CP_HANDOFF)/logs/check-compact
+handoff-lists-compact:
+	@status=0; mkdir -p $(CP_HANDOFF_CHECK); \
+	$(call handoff_check_run,python3 scripts/spine_pins.py --lef $(CP_HANDOFF)/ipp_slice/ipp_slice.lef \
+	  --def $(CP_HANDOFF)/ipp_top/ipp_top.def --netlist $(CP_HANDOFF)/ipp_top/ipp_top.v -o $(CP_HANDOFF_CHECK)/spine_pins.txt) \
+	$(call handoff_check_run,python3 scripts/scan_description.py $(CP_HANDOFF)/ipp_top/ipp_top.v \
+	  $(CP_HANDOFF)/ipp_slice/ipp_slice.v -o $(CP_HANDOFF_CHECK)/ipp_top.scan) \
+	$(call handoff_check_run,python3 scripts/spare_list.py $(CP_HANDOFF)/ipp_slice/ipp_slice.def \
+	  -o $(CP_HANDOFF_CHECK)/ipp_slice_spares.txt --used --lef $(SPARES_LEFS)) \
+	$(call handoff_check_run,python3 scripts/spare_list.py $(CP_HANDOFF)/ipp_top/ipp_top.def \
+	  -o $(CP_HANDOFF_CHECK)/ipp_top_spares.txt --used --lef $(SPARES_LEFS)) \
+	$(call handoff_check_run,$(SRCMAC_COMPARE) $(CP_HANDOFF_CHECK)/spine_pins.txt $(CP_HANDOFF)/spine_pins.txt) \
+	$(call handoff_check_run,$(SRCMAC_COMPARE) -q $(CP_HANDOFF_CHECK)/ipp_top.scan $(CP_HANDOFF)/ipp_top.scan) \
+	$(call handoff_check_run,$(SRCMAC_COMPARE) $(CP_HANDOFF_CHECK)/ipp_slice_spares.txt $(word 1,$(CP_SPARES))) \
+	$(call handoff_check_run,$(SRCMAC_COMPARE) $(CP_HANDOFF_CHECK)/ipp_top_spares.txt $(word 2,$(CP_SPARES))) \
+	$(call handoff_check_run,$(SRCMAC_COMPARE) $(CP_HANDOFF)/spine_pins.txt doc/spine_pins_compact.txt) \
+	if [ $$status -ne 0 ]; then echo "handoff: FAIL, the lists of release 2.0"; exit 1; fi; \
+	echo "handoff: PASS, the lists of release 2.0"
