@@ -10,7 +10,7 @@ NUM_CORES ?= $(NUM_CORES_$(LEVEL))
 SYNTH_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place cts route final eco views abstract image flat check equiv ci signoff drop-maps release-1.2-check cell-counts clean FORCE
+.PHONY: all synth floorplan place cts route final eco views abstract image flat check equiv ci signoff signoff-first signoff-compact drop-maps release-1.2-check cell-counts clean FORCE
 all: place
 
 include tools/tools.mk
@@ -311,7 +311,10 @@ equiv: $(BUILD)/place/$(LEVEL).def
 # release 1.0 and of the release 1.1 and 1.2 patches, the bad cases of the
 # release 1.2 checks, the
 # slice through placement with its checks and equivalence, and the early
-# sign-off of each level (the slice placed, the top synthesized)
+# sign-off of each level (the slice placed, the top synthesized), for the
+# first die and for the release 2.0 derivative, whose floorplan checks and
+# their bad cases run too. The derivative's design and benches are release
+# 1.2's, which the runs above cover.
 SIGNOFF_CI = build/signoff-ci
 ci:
 	signoff run signoff/ipp_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_slice
@@ -327,31 +330,62 @@ ci:
 	signoff run signoff/ipp_slice.toml --early build/ipp_slice/place/ipp_slice.def --out $(SIGNOFF_CI)/ipp_slice.early
 	$(MAKE) LEVEL=ipp_top synth
 	signoff run signoff/ipp_top.toml --early build/ipp_top/synth/ipp_top.v --out $(SIGNOFF_CI)/ipp_top.early
+	$(MAKE) LEVEL=ipp_slice VARIANT=compact place check equiv
+	$(MAKE) check-compact-plan check-compact-plan-cases outline-compact-cases
+	signoff run signoff/ipp_slice_compact.toml --early build/ipp_slice_compact/place/ipp_slice.def --out $(SIGNOFF_CI)/ipp_slice_compact.early
+	$(MAKE) LEVEL=ipp_top VARIANT=compact synth
+	signoff run signoff/ipp_top_compact.toml --early build/ipp_top_compact/synth/ipp_top.v --out $(SIGNOFF_CI)/ipp_top_compact.early
 
 # Every level from a clean checkout to GDS, then sign-off and the project's own
-# checks of what sign-off does not measure, for release 1.0, then for the
-# release 1.1 ECO on its layouts and the release 1.2 metal-only ECO on
-# those. SIGNOFF_ARGS may add --release or the cores
-# (-j).
+# checks of what sign-off does not measure. Two chains run side by side: the
+# first die's releases (1.0, then the release 1.1 ECO on its layouts and the
+# release 1.2 metal-only ECO on those) and the release 2.0 derivative. Their
+# whole sign-off runs take turns through a lock. The derivative's netlist
+# simulations come last, because their refused run reads release 1.1's
+# slice. SIGNOFF_ARGS may add --release or the cores (-j).
 SIGNOFF_ARGS ?=
+SIGNOFF_CHAINS = build/signoff-chains
+SIGNOFF_RUN = flock $(SIGNOFF_CHAINS)/signoff.lock signoff run
 signoff:
+	rm -rf $(SIGNOFF_CHAINS) && mkdir -p $(SIGNOFF_CHAINS)
+	for chain in first compact; do \
+	  ( $(MAKE) --no-print-directory signoff-$$chain > $(SIGNOFF_CHAINS)/$$chain.log 2>&1; \
+	    echo $$? > $(SIGNOFF_CHAINS)/$$chain.status ) & \
+	done; wait
+	@status=0; for chain in first compact; do \
+	  grep -h '^SIGNOFF' $(SIGNOFF_CHAINS)/$$chain.log; \
+	  if [ "$$(cat $(SIGNOFF_CHAINS)/$$chain.status)" != 0 ]; then \
+	    echo "signoff: the $$chain chain failed ($(SIGNOFF_CHAINS)/$$chain.log):"; tail -20 $(SIGNOFF_CHAINS)/$$chain.log; status=1; fi; \
+	done; exit $$status
+	$(MAKE) sim-compact
+
+signoff-first:
 	$(MAKE) LEVEL=ipp_slice final views
 	$(MAKE) LEVEL=ipp_top eco
-	signoff run signoff/ipp_slice.toml $(SIGNOFF_ARGS)
-	signoff run signoff/ipp_top.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) signoff/ipp_slice.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) signoff/ipp_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat
 	$(MAKE) checks checks-cases sim-all shift-hold-proof shift-hold-proof-bad handoff-cases drop-maps
 	$(MAKE) release-1.0-check
 	$(MAKE) eco-all
-	signoff run signoff/ipp_slice_srcmac.toml $(SIGNOFF_ARGS)
-	signoff run signoff/ipp_top_srcmac.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) signoff/ipp_slice_srcmac.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) signoff/ipp_top_srcmac.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat-srcmac checks-srcmac checks-srcmac-cases sim-srcmac proofs-srcmac
 	$(MAKE) release-1.1-check
 	$(MAKE) srcfirst-all
 	$(MAKE) release-1.2-check
-	signoff run signoff/ipp_slice_srcfirst.toml $(SIGNOFF_ARGS)
-	signoff run signoff/ipp_top_srcfirst.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) signoff/ipp_slice_srcfirst.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) signoff/ipp_top_srcfirst.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat-srcfirst checks-srcfirst checks-srcfirst-cases sim-srcfirst proofs-srcfirst check-inputs srcfirst-cases
+
+signoff-compact:
+	$(MAKE) compact-sources
+	$(MAKE) LEVEL=ipp_slice VARIANT=compact final views
+	$(MAKE) LEVEL=ipp_top VARIANT=compact eco
+	$(SIGNOFF_RUN) signoff/ipp_slice_compact.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) signoff/ipp_top_compact.toml $(SIGNOFF_ARGS)
+	$(MAKE) flat-compact
+	$(MAKE) checks-compact checks-compact-cases proofs-compact handoff-compact
 
 # Release 1.2's netlists, DEF, SPEF, slice LEF and Liberty must rebuild byte
 # for byte. runs/release-1.2.sha256 holds their checksums, written by
