@@ -21,6 +21,23 @@ PLAN_KEYS = LAYOUT_KEYS + ("die", "pin_layer", "strap_m5", "strap_m6", "tap_dist
 OPPOSITE = {"west": "east", "east": "west", "south": "north", "north": "south"}
 
 
+def config_text(path, depth=0):
+    """A flow settings file with the files it includes, whose paths may start
+    from a variable that holds the including file's own folder."""
+    text = path.read_text()
+    if depth > 4:
+        return text
+    own = re.findall(r"^(\w+)\s*:?=\s*\$\(abspath \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)\s*$", text, re.M)
+    parts = [text]
+    for line in re.findall(r"^-?include\s+(\S+)\s*$", text, re.M):
+        for name in own:
+            line = line.replace(f"$({name})", str(path.parent))
+        included = Path(line)
+        if "$(" not in line and included.is_file():
+            parts.append(config_text(included, depth + 1))
+    return "\n".join(parts)
+
+
 def layer_index(name):
     match = re.fullmatch(r"M(\d+)", name)
     return int(match.group(1)) if match else 99
@@ -602,7 +619,7 @@ def main():
 
 def check_layer_setting(plan, config, faults):
     top = plan["top_layer"]
-    setting = re.search(r"MAX_ROUTING_LAYER\s*=\s*(\S+)", Path(config).read_text())
+    setting = re.search(r"MAX_ROUTING_LAYER\s*=\s*(\S+)", config_text(Path(config)))
     if not setting or layer_index(setting.group(1)) > layer_index(top):
         faults.append(f"the flow's MAX_ROUTING_LAYER is not at or below {top}")
 

@@ -3,9 +3,6 @@
 COMPACT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(COMPACT_DIR)/../../ipp_slice/config.mk
 
-# Slices route on M1 to M6, as on the first die
-export MAX_ROUTING_LAYER = M6
-
 # Spare clusters once the cells are legal, so that repair and the chain
 # leave them alone
 export POST_DETAIL_PLACE_TCL = $(COMPACT_DIR)/place_spares.tcl
