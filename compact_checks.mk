@@ -163,3 +163,45 @@ handoff-lists-compact:
 	$(call handoff_check_run,$(SRCMAC_COMPARE) $(CP_HANDOFF)/spine_pins.txt doc/spine_pins_compact.txt) \
 	if [ $$status -ne 0 ]; then echo "handoff: FAIL, the lists of release 2.0"; exit 1; fi; \
 	echo "handoff: PASS, the lists of release 2.0"
+
+# Static IR drop maps of the derivative from its whole sign-off runs, drawn
+# as the first die's are and scaled to each level's limit
+.PHONY: drop-maps-compact drc-seeds-compact drc-windows-compact
+drop-maps-compact:
+	mkdir -p $(DROP_MAPS)
+	python3 scripts/drop_map.py --vdd build/signoff/ipp_top_compact/ir/VDD.voltage.csv \
+	  --vss build/signoff/ipp_top_compact/ir/VSS.voltage.csv --limit 1.8 \
+	  --size $$(python3 -c "import json; print(*json.load(open('$(CP_TOP)/floorplan/floorplan.json'))['die'][2:])") \
+	  --out $(DROP_MAPS)/ipp_top_compact.png
+	python3 scripts/drop_map.py --vdd build/signoff/ipp_slice_compact/ir/VDD.voltage.csv \
+	  --vss build/signoff/ipp_slice_compact/ir/VSS.voltage.csv --limit 0.6 --step 1.0 \
+	  --size $$(python3 -c "import json; print(*json.load(open('$(CP_SLICE)/floorplan/floorplan.json'))['die'][2:])") \
+	  --out $(DROP_MAPS)/ipp_slice_compact.png
+
+# drc checks a draw of 10 um windows in each run. The whole runs check the
+# default draw; two more seeds run side by side, each with its own folder
+# (make drc-seeds-compact), and make drc-windows-compact lists the windows
+# of all three with their union. The die's
+# windows are counted from its outline, as sign-off cuts it.
+CP_DRC = build/signoff-drc
+CP_DRC_SEEDS = 1 2
+cp_windows = $$(python3 -c "import json, math; d = json.load(open('$(1)/floorplan/floorplan.json'))['die']; \
+  print(math.ceil((d[2] - d[0]) / 10.0 - 1e-9) * math.ceil((d[3] - d[1]) / 10.0 - 1e-9))")
+drc-seeds-compact:
+	@mkdir -p $(CP_DRC); status=0; \
+	for level in ipp_slice_compact ipp_top_compact; do for seed in $(CP_DRC_SEEDS); do \
+	  ( signoff run signoff/$$level.toml --only drc --seed $$seed --out $(CP_DRC)/$$level-seed$$seed -j 1 \
+	      > $(CP_DRC)/$$level-seed$$seed.log 2>&1; echo $$? > $(CP_DRC)/$$level-seed$$seed.status ) & \
+	done; done; wait; \
+	for level in ipp_slice_compact ipp_top_compact; do for seed in $(CP_DRC_SEEDS); do \
+	  grep -h '^SIGNOFF\|drc ' $(CP_DRC)/$$level-seed$$seed.log | tail -3; \
+	  test "$$(cat $(CP_DRC)/$$level-seed$$seed.status)" = 0 || { echo "drc: seed $$seed of $$level failed"; status=1; }; \
+	done; done; exit $$status
+
+drc-windows-compact:
+	python3 scripts/drc_windows.py build/signoff/ipp_slice_compact/drc \
+	  $(foreach seed,$(CP_DRC_SEEDS),$(CP_DRC)/ipp_slice_compact-seed$(seed)/drc) \
+	  --total $(call cp_windows,$(CP_SLICE)) --out runs/release-2.0-drc-slice.txt
+	python3 scripts/drc_windows.py build/signoff/ipp_top_compact/drc \
+	  $(foreach seed,$(CP_DRC_SEEDS),$(CP_DRC)/ipp_top_compact-seed$(seed)/drc) \
+	  --total $(call cp_windows,$(CP_TOP)) --out runs/release-2.0-drc-top.txt
