@@ -13,10 +13,10 @@ gds = "build/ipp_slice_compact/final/ipp_slice.gds"
 [vars]
 power_run = "test=workload,cases=cases"
 
-# The outline that the grid trial chose, a die of 100 x 92 um
+# The outline that the grid trial chose, a die of 96 x 88 um
 [[goal]]
 figure = "die_area_um2"
-max = 9200
+max = 8448
 
 # Mutants of the changed precedence, each planted in the patched copy of the
 # sources; the group_source run must catch each one
