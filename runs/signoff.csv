@@ -19,6 +19,26 @@ ipp_slice,setup_slack_ns,0.004757
 ipp_slice,synth_cells,9894
 ipp_slice,timed_endpoints,36416
 ipp_slice,wire_length_um,96180.6
+ipp_slice_compact,bench_bridged64_line_rate_pct,100
+ipp_slice_compact,bench_bridged_latency_cycles,12
+ipp_slice_compact,bench_mbist_window_end_ns,3185.59
+ipp_slice_compact,bench_mbist_window_start_ns,109.535
+ipp_slice_compact,bench_routed80_line_rate_pct,100
+ipp_slice_compact,bench_routed_latency_cycles,22
+ipp_slice_compact,bench_traffic_end_ns,4340
+ipp_slice_compact,bench_traffic_start_ns,322.2
+ipp_slice_compact,cell_area_um2,2420.09
+ipp_slice_compact,core_area_um2,3798.82
+ipp_slice_compact,die_area_um2,8448
+ipp_slice_compact,excepted_endpoints,0
+ipp_slice_compact,exceptions,8
+ipp_slice_compact,hold_slack_ns,0.003965
+ipp_slice_compact,period_ns,0.909
+ipp_slice_compact,power_mw,33.0789
+ipp_slice_compact,setup_slack_ns,0.012391
+ipp_slice_compact,synth_cells,9863
+ipp_slice_compact,timed_endpoints,36416
+ipp_slice_compact,wire_length_um,89629.1
 ipp_slice_srcfirst,bench_bridged64_line_rate_pct,100
 ipp_slice_srcfirst,bench_bridged_latency_cycles,12
 ipp_slice_srcfirst,bench_mbist_window_end_ns,3185.59
@@ -85,6 +105,27 @@ ipp_top,setup_slack_ns,0.039272
 ipp_top,synth_cells,11849
 ipp_top,timed_endpoints,36982
 ipp_top,wire_length_um,585109
+ipp_top_compact,bench_bridged64_line_rate_pct,100
+ipp_top_compact,bench_bridged_latency_cycles,13
+ipp_top_compact,bench_mbist_window_end_ns,14223.9
+ipp_top_compact,bench_mbist_window_start_ns,12223.9
+ipp_top_compact,bench_routed80_line_rate_pct,100
+ipp_top_compact,bench_routed_latency_cycles,23
+ipp_top_compact,bench_traffic_end_ns,11210.2
+ipp_top_compact,bench_traffic_start_ns,7191.6
+ipp_top_compact,cell_area_um2,3137.89
+ipp_top_compact,core_area_um2,96321.2
+ipp_top_compact,die_area_um2,97746.6
+ipp_top_compact,excepted_endpoints,1491
+ipp_top_compact,exceptions,17
+ipp_top_compact,hold_slack_ns,0.01737
+ipp_top_compact,max_delays_ns,0.909
+ipp_top_compact,period_ns,0.909
+ipp_top_compact,power_mw,278.376
+ipp_top_compact,setup_slack_ns,0.051916
+ipp_top_compact,synth_cells,11849
+ipp_top_compact,timed_endpoints,36982
+ipp_top_compact,wire_length_um,552915
 ipp_top_srcfirst,bench_bridged64_line_rate_pct,100
 ipp_top_srcfirst,bench_bridged_latency_cycles,13
 ipp_top_srcfirst,bench_mbist_window_end_ns,14223.9
