@@ -270,3 +270,32 @@ in the files named in the first column.
      - 0 beyond stock markers at both levels
      - release 1.2 layouts byte for byte those of the working build but the
        GDS time stamps; flat setup +21.0, hold +13.1
+   * - compact-grid-trial, release 2.0 outline
+     - ipp_top, ipp_slice
+     - floorplans and supply grids of candidate outlines, drop solved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - chosen: slice 96 x 88 um, top 439.884 x 222.21 um (97,747 um2);
+       estimated drop 1.121% top, 0.212% slice
+   * - ipp_slice_compact-1, release 2.0 slice
+     - ipp_slice
+     - derivative floorplan to GDS, whole sign-off: SIGNOFF PASS
+     - +12.4 (SS)
+     - 0
+     - +4.0 (FF)
+     - not read
+     - 0 (22,649 stock markers not judged)
+     - 8,448 um2, 75.4% starting utilization; drop 0.164%
+   * - ipp_top_compact-1, release 2.0 top
+     - ipp_top
+     - derivative top with spares to GDS and timing ECO, whole sign-off:
+       SIGNOFF PASS
+     - +51.9 (func SS)
+     - 0
+     - +17.4 (FF)
+     - not read
+     - 0 (388,928 stock markers not judged)
+     - 97,747 um2; drop 1.048% VDD, 1.228% VSS
