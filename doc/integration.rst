@@ -699,3 +699,61 @@ between slices and the rest spread over the spine and margins. The spares
 carry a do-not-touch flag, which the change that wires one must clear. The
 spare flip-flops have clock and D tied low and stand outside the scan
 chains; the chain check counts them apart.
+
+Release 1.2
+-----------
+
+Release 1.2 gives drop reason 7 to a first pass with a group source MAC
+that finds no matching port-VLAN way, where release 1.1 gave drop reason 1.
+Error 8 still wins. The ports, timing, layouts but the slice's metal, and
+the hand-off's form are release 1.1's (``make handoff-srcfirst``, in
+``build/handoff-1.2/``); the slice's spare list marks the ten spares that
+the change used.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's function on a smaller die. Ports, pin edges,
+pin order along each edge, clocks, modes, latency, rate, register map and
+test protocol are release 1.2's; the layouts, the outline, the bump plan,
+the supply grid and the clock insertion are new. Take every view from the
+release 2.0 hand-off (``make handoff-compact``, in ``build/handoff-2.0/``),
+which has the same form as release 1.0's above, with the scan description,
+the spine pin order and both levels' spare lists. The spine pin order is
+``doc/spine_pins_compact.txt`` (``make spine-pins-compact``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - top die
+     - 501.228 x 248.13 um
+     - 439.884 x 222.21 um (97,747 um2, 1.98:1)
+   * - slice die
+     - 111.348 x 100.98 um
+     - 96 x 88 um
+   * - bumps
+     - 10 x 5, first at (25.6, 24.1) um
+     - 9 x 5 = 45, first at (19.942, 11.105) um from the die's lower left,
+       on the same 50 um grid; VDD where column plus row is even (23 VDD,
+       22 VSS)
+   * - feed points
+     - 520 VDD, 480 VSS
+     - 472 VDD, 432 VSS, every 2 um along each M9 strap of the bump's net
+       under its 16 um pad
+   * - M8 and M9 mesh
+     - 2.0 and 2.2 um straps, a pair every 6.48 um
+     - the same
+   * - slice straps
+     - M5 and M6 every 5.4 um
+     - M5 and M6 every 2.7 um
+
+Both levels keep signals on M1 to M7 and the power mesh alone on M8 and M9,
+so you must leave all layers over the block to it. The static drop that
+the sign-off runs measure at the workload is 1.048% (VDD) and 1.228% (VSS)
+at the top and 0.164% and 0.150% in the slice (runs ipp_top_compact-1 and
+ipp_slice_compact-1); ``make checks-compact`` adds them at 1.25 times the
+workload against the same 3% a rail. Power is that of release 1.2 within
+0.1%: 33.08 mW a slice and 278.38 mW for the top in traffic.
