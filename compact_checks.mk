@@ -179,24 +179,29 @@ drop-maps-compact:
 	  --out $(DROP_MAPS)/ipp_slice_compact.png
 
 # drc checks a draw of 10 um windows in each run. The whole runs check the
-# default draw; two more seeds run side by side, each with its own folder
-# (make drc-seeds-compact), and make drc-windows-compact lists the windows
-# of all three with their union. The die's
-# windows are counted from its outline, as sign-off cuts it.
+# default draw; two more seeds of each level run side by side, each with its
+# own folder and CP_DRC_CORES cores, one level after the other (make
+# drc-seeds-compact; CP_DRC_LEVELS picks the levels), and make
+# drc-windows-compact lists the windows of all three draws with their union.
+# The die's windows are counted from its outline, as sign-off cuts it.
 CP_DRC = build/signoff-drc
 CP_DRC_SEEDS = 1 2
+CP_DRC_CORES = 7
+CP_DRC_LEVELS = ipp_slice_compact ipp_top_compact
 cp_windows = $$(python3 -c "import json, math; d = json.load(open('$(1)/floorplan/floorplan.json'))['die']; \
   print(math.ceil((d[2] - d[0]) / 10.0 - 1e-9) * math.ceil((d[3] - d[1]) / 10.0 - 1e-9))")
 drc-seeds-compact:
 	@mkdir -p $(CP_DRC); status=0; \
-	for level in ipp_slice_compact ipp_top_compact; do for seed in $(CP_DRC_SEEDS); do \
-	  ( signoff run signoff/$$level.toml --only drc --seed $$seed --out $(CP_DRC)/$$level-seed$$seed -j 1 \
-	      > $(CP_DRC)/$$level-seed$$seed.log 2>&1; echo $$? > $(CP_DRC)/$$level-seed$$seed.status ) & \
-	done; done; wait; \
-	for level in ipp_slice_compact ipp_top_compact; do for seed in $(CP_DRC_SEEDS); do \
-	  grep -h '^SIGNOFF\|drc ' $(CP_DRC)/$$level-seed$$seed.log | tail -3; \
-	  test "$$(cat $(CP_DRC)/$$level-seed$$seed.status)" = 0 || { echo "drc: seed $$seed of $$level failed"; status=1; }; \
-	done; done; exit $$status
+	for level in $(CP_DRC_LEVELS); do \
+	  for seed in $(CP_DRC_SEEDS); do \
+	    ( signoff run signoff/$$level.toml --only drc --seed $$seed --out $(CP_DRC)/$$level-seed$$seed -j $(CP_DRC_CORES) \
+	        > $(CP_DRC)/$$level-seed$$seed.log 2>&1; echo $$? > $(CP_DRC)/$$level-seed$$seed.status ) & \
+	  done; wait; \
+	  for seed in $(CP_DRC_SEEDS); do \
+	    grep -h '^SIGNOFF\|drc ' $(CP_DRC)/$$level-seed$$seed.log | tail -3; \
+	    test "$$(cat $(CP_DRC)/$$level-seed$$seed.status)" = 0 || { echo "drc: seed $$seed of $$level failed"; status=1; }; \
+	  done; \
+	done; exit $$status
 
 drc-windows-compact:
 	python3 scripts/drc_windows.py build/signoff/ipp_slice_compact/drc \
