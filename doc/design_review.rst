@@ -341,8 +341,9 @@ power-up, since sign-off takes at most twelve runs.
        (``make srcfirst-top``) stays as the record that its own layout is
        unchanged; its goals keep the slack changes.
      - the release 1.2 top's whole sign-off run with ``--release`` in the
-       release 1.2 run from a clean checkout, which signs off all six
-       configurations
+       release run of commit ``46f14a8`` from a clean checkout, which signed
+       off all eight configurations (runs/release-1.2.rst,
+       runs/release-2.0.rst)
    * - D1
      - 278.5 mW on about 105,100 um2 instead of 124,370 um2: scaled by
        current density, the first die's top grid (1.568%, with M8 at its
@@ -354,9 +355,10 @@ power-up, since sign-off takes at most twelve runs.
        lever named with its gain. The slice's straps at 2.7 um were the lever
        that counts; the outline is the smallest of the 8 um family, bounded
        by the macro band, and saves 21.4% of the first die's area.
-     - the grid trial's record (``make grid-trial``), then the derivative
-       top's whole sign-off run and the combined drop in ``make
-       checks-compact``
+     - the grid trial's record (runs/compact-grid-trial.rst, ``make
+       grid-trial``), then the derivative top's whole sign-off run (1.048%
+       VDD, 1.228% VSS; runs/ipp_top_compact-1.rst and the release run of
+       ``46f14a8``) and the combined drop in ``make checks-compact``
    * - D2
      - 6,040 um2 at 69% needs an 8,750 um2 core, a die of about 9,270 um2
        with the generator's margins, over the 9,200 um2 bound: the
@@ -403,6 +405,8 @@ power-up, since sign-off takes at most twelve runs.
        areas that the trial chose.
      - the specification's release 2.0 section and the goals of
        ``signoff/ipp_slice_compact.toml`` and ``signoff/ipp_top_compact.toml``
+       (8,448 and 97,750 um2), judged in the release run of ``46f14a8``
+       (runs/release-2.0.rst)
 
 Surviving mutants
 -----------------

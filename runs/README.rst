@@ -299,3 +299,14 @@ in the files named in the first column.
      - not read
      - 0 (388,928 stock markers not judged)
      - 97,747 um2; drop 1.048% VDD, 1.228% VSS
+   * - release-2.0 and release-1.2, clean clone of 46f14a8
+     - both, both dies
+     - ``make signoff`` with ``--release``: SIGNOFF PASS for all eight
+       configurations, 3 h 54 min
+     - +39.3 (1.2 top), +51.9 (2.0 top), +6.1 and +12.4 (slices)
+     - 0
+     - +13.4 and +17.4 (tops), +12.0 and +4.0 (slices)
+     - not read
+     - 0 beyond stock markers at every level
+     - releases 1.0 to 1.2 byte for byte their checksums; flat 2.0 setup
+       +27.0, hold +4.1

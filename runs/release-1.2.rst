@@ -1,7 +1,9 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``aec2f9f``. A first pass with a group source MAC and
+Release 1.2 is commit ``46f14a8``, from which the release run below was made
+from a clean clone; its layouts are those of commit ``aec2f9f``, byte for
+byte (``make release-1.2-check``). A first pass with a group source MAC and
 no matching port-VLAN way gives drop 7 from release 1.2, where release 1.1
 gave drop 1, so that invalid frames are not counted among configuration
 misses; error 8 still wins, and a group source with a matching way gives
@@ -14,8 +16,90 @@ scripts are unchanged, the RTL and test changes are a second patch
 (``eco/srcfirst.patch``) applied on top of the first, and the scripts sit in
 ``flow/srcfirst/`` and ``srcfirst.mk``, where no 1.0 or 1.1 stamp reads them.
 
-It was built and signed off from a clean clone with an empty build
-folder::
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS="--release -j 14"`` ran from a clean clone of
+``46f14a8`` with an empty build folder and the specification's locked
+limits beside it (``signoff lock``: LOCK PASS). It started at 12:40 UTC on
+2026-12-21 and ended with exit 0 at 16:34, after 3 hours 54 minutes,
+within the five hours asked. Two chains ran side by side, the first die's
+releases and release 2.0 (runs/release-2.0.rst), with their whole sign-off
+runs one at a time. The first die's chain gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain and step
+     - Verdict
+   * - first die: ``make LEVEL=ipp_slice final views``, ``make LEVEL=ipp_top
+       eco``, then ``signoff run signoff/ipp_slice.toml --release -j 14``
+     - ``SIGNOFF PASS ipp_slice: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults``
+   * - ``signoff run signoff/ipp_top.toml --release -j 14``
+     - ``SIGNOFF PASS ipp_top: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults``
+   * - ``make flat``, ``make checks checks-cases sim-all shift-hold-proof
+       shift-hold-proof-bad handoff-cases drop-maps``, ``make
+       release-1.0-check``
+     - flat and checks PASS, every bad case fails; the six files of release
+       1.0: OK
+   * - ``make eco-all``, then ``signoff run signoff/ipp_slice_srcmac.toml
+       --release -j 14``
+     - ``SIGNOFF PASS ipp_slice_srcmac: 31 passed; not applicable: antenna,
+       rebuilt, levels``
+   * - ``signoff run signoff/ipp_top_srcmac.toml --release -j 14``
+     - ``SIGNOFF PASS ipp_top_srcmac: 31 passed; not applicable: antenna,
+       rebuilt, faults``
+   * - ``make flat-srcmac checks-srcmac checks-srcmac-cases sim-srcmac
+       proofs-srcmac``, ``make release-1.1-check``
+     - flat and checks PASS (combined drop 2.478% VDD, 2.115% VSS), every
+       bad case fails; the seven files of release 1.1: OK
+   * - ``make srcfirst-all``, ``make release-1.2-check``
+     - the ten files of release 1.2: OK, with releases 1.0's and 1.1's
+       again
+   * - ``signoff run signoff/ipp_slice_srcfirst.toml --release -j 14``
+     - ``SIGNOFF PASS ipp_slice_srcfirst: 31 passed; not applicable:
+       antenna, rebuilt, levels``
+   * - ``signoff run signoff/ipp_top_srcfirst.toml --release -j 14``
+     - ``SIGNOFF PASS ipp_top_srcfirst: 30 passed; not applicable: frozen,
+       antenna, rebuilt, faults``: levels (the slice run above), goals 9 of
+       9, record 25 of 25, lvs and drc (ended at 2,146 s) among them
+   * - ``make flat-srcfirst checks-srcfirst checks-srcfirst-cases
+       sim-srcfirst proofs-srcfirst check-inputs srcfirst-cases``
+     - flat timing PASS in all eight runs (setup +21.0 ps at SS, hold +13.1
+       ps at FF); checks PASS (port skew 19.2 ps at SS, combined drop
+       2.478% VDD and 2.116% VSS); every bad case fails; netlist
+       simulations, shift hold proof and ``check-inputs`` PASS
+
+
+The top's configuration has no frozen table. The top is release 1.1's
+layout with the release 1.2 slice's views and GDS, neither a fix nor an ECO
+of its own, and frozen compares a fix or an ECO with its start (review row
+M4). ``make srcfirst-top`` holds the top's DEF, netlist and SPEF to release
+1.1's checksums, and the configuration's goals hold its slacks within 3 ps
+of release 1.1's.
+
+An earlier clean-clone run from commit ``f39d4bd``, the first without the
+frozen table, gave SIGNOFF PASS with the release bars on the first five
+configurations (``ipp_slice`` 29 passed, ``ipp_top`` 30,
+``ipp_slice_srcmac`` 31, ``ipp_top_srcmac`` 31, ``ipp_slice_srcfirst`` 31)
+and was cut off during the release 1.2 top's run when its machine was
+replaced; its outputs were lost with the machine. A first attempt from
+``b675daa`` stopped at once, because a release run cannot also record
+figures (``--record``); sign-off asks for the record to be written in a run
+of its own, which the two derivative runs then were.
+
+First release run
+-----------------
+
+The first release run failed the top on a frozen table that the
+configuration should not have had. That table compared the release 1.2 top
+with release 1.1's DEF, which is the same file, and sign-off stopped with
+"frozen.start is the final layout itself". A row in ``signoff/pending``
+blamed the tool for it; the command was right, since a start equal to the
+final layout is no fix to judge, and the row was withdrawn with the table.
+That run was made from a clean clone with an empty build folder::
 
    git clone ... && cd ... && make signoff SIGNOFF_ARGS="--release -j 14"
 
@@ -125,9 +209,8 @@ The slice's figures are from its whole run in the working tree
    * - Frozen against release 1.1 (base layers, placement, clock tree,
        pins, pin order, outline)
      - pass
-     - open: sign-off stops because the start equals the final layout
-       (``signoff/pending``); the byte comparison with release 1.1's files
-       stands in
+     - no frozen table: DEF, netlist and SPEF equal release 1.1's byte for
+       byte (``make srcfirst-top``)
    * - Equivalence with the resynthesized patched RTL
      - pass
      - pass (the top's own netlist is 1.0's)
@@ -302,11 +385,7 @@ its area.
 Open
 ----
 
-- The release 1.2 top cannot pass with the release bars: sign-off stops its
-  frozen check because the start equals the final layout, and the row in
-  ``signoff/pending`` begins 'tool:'. The byte comparison of the top's DEF,
-  netlist and SPEF with release 1.1's stands in.
 - drc checked 83 of the release 1.2 slice's 132 windows over eight draws
-  (every window the change touched), and the top's default draw; the rest
-  were never checked.
+  (every window the change touched), and the top's default draw in each
+  whole run; the rest were never checked.
 - The weaknesses that the README lists stay.
