@@ -15,7 +15,9 @@ It is built as an ECO on the release 1.0 layouts, with spare cells at both
 levels for later changes in metal alone. Release 1.2 moves that rule ahead
 of a port-VLAN miss, so that invalid frames are not counted as
 configuration misses, and is built in metal alone with ten of the slice's
-spares.
+spares. Release 2.0 puts release 1.2's function, unchanged, on a compact
+die: a 96 x 88 um slice and a 439.884 x 222.21 um top, 21.4% less area
+than the first die, with an outline chosen by a trial of the supply grid.
 
 ![ipp_top routed: eight slices in two rows about the spine](runs/ipp_top.png)
 
@@ -26,21 +28,17 @@ LEVEL=ipp_top BUILD=build/ipp_top_srcmac IMAGE_FROM=final
 IMAGE_PNG=runs/ipp_top.png image`; `IMAGE_FROM=eco` without `BUILD` draws
 release 1.0's).
 
-**Status: release 1.2 built and signed off at the slice; the top is open
-on one sign-off item that the tool cannot judge.** Release 1.2 is commit
-`aec2f9f`: `make signoff SIGNOFF_ARGS="--release -j 14"` from a clean clone
-rebuilt releases 1.0 and 1.1 (their netlists, DEF, SPEF and the 1.1 slice
-LEF byte for byte their checksums; all four configurations SIGNOFF PASS with
-the release bars), built release 1.2 in metal, and gave SIGNOFF PASS with
-the release bars for `ipp_slice_srcfirst` (runs/release-1.2.rst). The top
-(`ipp_top_srcfirst`) is release 1.1's layout byte for byte, so sign-off's
-frozen check stops with "frozen.start is the final layout itself"; that row
-stands in `signoff/pending` as a tool item, and the top's configuration
-cannot pass with the release bars (`SIGNOFF FAIL ipp_top_srcfirst: 30
-passed; failed: frozen`). Every other check and project script passed in
-that run. Release 1.1 is commit
-`83afa83` (runs/release-1.1.rst) and release 1.0 commit `54fe74b`
-(runs/release-1.0.rst). See "Closed and open" below.
+**Status: releases 1.2 and 2.0 signed off.** Both are commit `46f14a8`:
+`make signoff SIGNOFF_ARGS="--release -j 14"` from a clean clone of it,
+with an empty build folder, rebuilt releases 1.0, 1.1, 1.2 and 2.0 and gave
+SIGNOFF PASS with the release bars on all eight configurations, with
+release 1.0's, 1.1's and 1.2's files byte for byte their checksums
+(runs/release-2.0.rst, 3 hours 54 minutes on 14 cores). The release 1.2
+top now signs off without a frozen table: its configuration should never have had one, since
+its layout is release 1.1's byte for byte (runs/release-1.2.rst). Release
+1.1 is commit `83afa83` (runs/release-1.1.rst) and release 1.0 commit
+`54fe74b` (runs/release-1.0.rst). Figures below name the run that gave
+them. See "Closed and open" below.
 
 ## Release 1.1
 
@@ -90,7 +88,7 @@ picture-srcfirst`).
 | Cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 (DEF, netlist and SPEF equal release 1.1's) |
 | Spares used | 10 in 3 clusters: NAND2x1 5 (spare_03 2, spare_05 2, spare_07 1), AO21x1 2 (spare_03, spare_05), INVx1 2 (spare_03, spare_05), NOR2x1 1 (spare_05) | none |
 | Nets rerouted | 28 | none |
-| Frozen against release 1.1 (base layers, placement, clock tree, pins, pin order, outline; the top's netlist too) | pass | open: sign-off refuses a start equal to the final layout (signoff/pending); the byte comparison with release 1.1 stands in |
+| Frozen against release 1.1 (base layers, placement, clock tree, pins, pin order, outline) | pass | no frozen table: the top's DEF, netlist and SPEF are release 1.1's byte for byte (`make srcfirst-top`), and its goals hold its slacks within 3 ps of release 1.1's |
 | Equivalence with the resynthesized patched RTL | pass | pass |
 | Every cell input on a driven net (`make check-inputs`) | pass | |
 | Setup, release 1.1 and 1.2 (ps) | +5.484, +6.121 | +39.272, +39.272 |
@@ -98,44 +96,107 @@ picture-srcfirst`).
 | Flat, setup and hold (ps) | | +21.0 SS (func, capture, mbist), +692.0 shift; hold +23.1 SS, +13.1 FF |
 | Mutants of the change caught | 8 of 8 | |
 
+## Release 2.0
+
+Release 2.0 is release 1.2's function on a compact die (doc/spec.rst,
+section Release 2.0; review rows D1 to D5). RTL, benches and cases are
+release 1.2's; synthesis, floorplans, supply grid and layouts are new, and
+their scripts sit in `flow/compact/`, `compact.mk` and `compact_checks.mk`,
+where no 1.x stamp reads them.
+
+The outline was chosen by a grid trial before the slice was frozen
+(runs/compact-grid-trial.rst, `make grid-trial`). Scaled by current density,
+the first die's top grid would have dropped about 1.85% on the plan's
+outline. The trial found where the first die loses its drop (M8 between M9
+crossings, the bump feeds, the M7 straps down each slice's middle) and that
+the slice's own M5 and M6 straps at half the pitch are the lever that counts
+(-0.42 points at the top); a denser M8 and M9 mesh gives nothing. The
+smallest outline of the family that holds the trial's bounds (1.7% at the
+top, 0.55% in the slice) is bounded by the macro band, not by the drop:
+
+| Slice (um) | Top (um) | Top area (um2) | Bumps | Grid | Trial's drop, top VDD / VSS | Slice VDD |
+|---|---|---|---|---|---|---|
+| 111.348 x 100.98 (first die) | 501.23 x 248.13 | 124,370 | 50 | first die's | 1.568% / 1.333% (sign-off) | 0.414% (sign-off) |
+| 100 x 92 (plan) | 456.84 x 230.04 | 105,091 | 45 | first die's, 18 M7 sets | 1.559% / 1.509% | |
+| 96 x 88 (chosen) | 439.884 x 222.21 | 97,747 | 45 | slice straps 2.7 um, 17 M7 sets | 1.121% / 1.273% | 0.212% |
+| 94 x 86 | | | | | | macro band does not fit (92.5 um of band in a 91.8 um core) |
+
+![Release 2.0 top: eight 96 x 88 um slices about the spine](runs/ipp_top_compact.png)
+
+The picture shows the release 2.0 top drawn as the first die's, M8 and M9
+hidden and each slice framed (`make LEVEL=ipp_top
+VARIANT=compact IMAGE_FROM=eco IMAGE_PNG=runs/ipp_top_compact.png image`);
+runs/ipp_slice_compact.png shows the slice, its gateway MAC above the
+interface macro at the east end of the band.
+
+| Figure | Release 1.2 | Release 2.0 | Run (2.0) |
+|---|---|---|---|
+| Slice die | 111.348 x 100.98 um, 11,243.9 um2 | 96 x 88 um, 8,448 um2 (-24.9%) | ipp_slice_compact-1 |
+| Top die | 501.228 x 248.13 um, 124,370 um2, 2.02:1 | 439.884 x 222.21 um, 97,747 um2 (-21.4%), 1.98:1 | ipp_top_compact-1 |
+| Bumps | 50 (10 x 5) | 45 (9 x 5), same 50 um grid | floorplan |
+| Slice utilization at the floorplan | 56.1% | 75.4% | `make checks-compact` |
+| Top core use (slices and own cells over the core) | 75.8% | 73.4% | whole runs' areas |
+| Slice cells routed (spares and ties among them) | 13,510 (150) | 13,677 routed, 120 spares and ties among them | `make checks-compact` |
+| Top's own cells routed (spares and ties) | 20,873 (225) | 22,237 routed, 195 spares and ties among them | `make checks-compact` |
+| Power, traffic (slice, top) | 33.00, 278.50 mW | 33.08, 278.38 mW | whole runs |
+| Setup at SS (slice, top) | +6.121, +39.272 ps | +12.391, +51.916 ps | whole runs |
+| Hold at FF (slice, top) | +11.961, +13.377 ps | +3.965, +17.370 ps | whole runs |
+| Flat timing, four modes | setup +21.0 ps SS; hold +23.1 ps SS, +13.1 ps FF | setup +27.0 ps at SS (func, capture, mbist), +632.9 ps in shift; hold +6.7 ps at SS, +4.1 ps at FF | `make flat-compact` |
+| Static drop, slice (VDD, VSS; limit 0.6%) | 0.414%, 0.359% | 0.164%, 0.150% | ipp_slice_compact-1 |
+| Static drop, top (limit 1.8%) | 1.568%, 1.333% | 1.048%, 1.228% | ipp_top_compact-1 |
+| Combined drop at 1.25 times the workload (limit 3%) | 2.478%, 2.115% | 1.515% VDD, 1.723% VSS | `make checks-compact` |
+| Top's hold buffers | 2,321 | 3,285 | runs/hold-buffers-1.1.rst, runs/hold-buffers-2.0.rst |
+| Wire length (slice, top's own) | 96,788, 585,188 um | 89,629, 552,915 um | whole runs |
+| Port registers within 30 ps of their mean | 19.2 ps SS, 6.9 ps FF | 17.4 ps at SS, 15.4 ps at FF, 1,528 registers of both levels | `make checks-compact` |
+
+The top's 3,285 hold buffers, against release 1.1's 2,321, are traced by
+class in runs/hold-buffers-2.0.rst (`make hold-trace-compact`): 1,468 on scan
+hops, 949 on slice-to-top paths (mostly `dec_data` into the east skids,
+whose clocks part at the `clk` port), 477 on input-port paths, 366 on
+top-to-top paths and 25 on output-port paths. 1,276 came from the ECO's
+shift-mode session and 1,897 from repair at global route. Flat timing needs
+536 of them at 0 ps and 1,269 with a 10 ps margin; none was removed.
+
 ## Targets and results
 
-Figures are those of release 1.2, from the layouts that `make srcfirst-all`
-builds on release 1.1's. The slice's figures are from its whole run
-(runs/ipp_slice_srcfirst-1.rst), the top's from its whole run
-(runs/ipp_top_srcfirst-1.rst), and the rest from the working tree's runs
-of the project's checks and the release run of a clean clone
-(runs/release-1.2.rst). Where release 1.2 left a figure as release 1.1 had
-it, the row says so. Power is from those runs as well (runs/power.rst gives
-release 1.0's breakdown, and MBIST's).
+Release 1.2's figures are from the layouts that `make srcfirst-all` builds
+on release 1.1's, release 2.0's from the derivative's layouts. Whole-run
+figures are from the run records named; the rest are from the project's
+checks and simulations in the release run of a clean clone of `46f14a8`
+(runs/release-2.0.rst), which rebuilt every layout, or from the earlier
+records named. Where release 1.2 left a figure as release 1.1 had it, the
+row says so. The derivative's own targets (utilization, outline, aspect)
+are in doc/spec.rst, section Release 2.0; every other target is the first
+die's.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | release 1.2 slice SIGNOFF PASS with the release bars; top 30 passed, frozen open (sign-off cannot judge an unchanged layout, signoff/pending); releases 1.0 and 1.1 SIGNOFF PASS with the release bars in the same run | runs/release-1.2.rst |
-| Core clock, 909 ps at SS, 0.63 V, 100 C, 5% OCV | setup met | slice +6.1 ps; top +39.3 ps, every mode | runs/ipp_slice_srcfirst-1.rst, runs/ipp_top_srcfirst-1.rst |
-| Hold at SS and FF, four modes | met | slice +12.0 ps at FF; top +13.4 ps at FF | runs/ipp_slice_srcfirst-1.rst, runs/ipp_top_srcfirst-1.rst |
-| Flat timing across the hierarchy, four modes | met | setup +21.0 ps at SS (func, capture, mbist), +692 ps in shift; hold +23.1 ps at SS, +13.1 ps at FF | runs/ipp_top_srcfirst-1.rst, `make flat-srcfirst` |
-| Port registers within 30 ps of their mean | 30 ps | 19.1 ps at SS, 6.9 ps at FF, 1,528 registers of both levels | runs/release-1.1.rst |
-| Bridged 64-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | whole runs, bench |
-| Routed 80-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | whole runs, bench |
-| Bridged latency | at most 13 cycles | 12 (slice), 13 (top) | whole runs, bench |
-| Routed latency | at most 26 cycles | 22 (slice), 23 (top) | whole runs, bench |
-| Group source rule, every precedence case | drop 7 as the interface document gives, ahead of a port-VLAN miss from release 1.2 | `group_source` passes at both levels, and on the top's final netlist (release 1.1's slice netlist is refused) | whole runs, `make sim-srcfirst` |
-| Die area (goal at RTL freeze) | slice at most 11,400 um2, top 126,000 um2 | slice 11,244 um2, top 124,370 um2 (501.2 x 248.1 um) | whole runs, goals |
-| Slice cells | 24,000 planned, ceiling 48,000 | 9,910 at synthesis; 13,510 routed, 150 spares and ties among them | runs/ipp_slice_srcmac-1.rst, `make checks-srcmac` |
-| Top's own cells | 15,000 planned, ceiling 30,000 | 11,849 at synthesis; 20,873 routed, 225 spares and ties among them | `make checks-srcmac`, runs/ipp_top_srcmac-1.rst |
-| Starting slice utilization | 56% | 56.1% at the floorplan | `make checks` |
-| Channels between slices | at most 10 um | 9.61 um channels, 9.96 um spine | `make checks` |
-| SLVT share | at most 28% of cells | 3.7% slice, 7.7% top's own, 4.4% whole design | `make checks-srcmac` |
-| Static IR drop | 0.6% slice, 1.8% top | slice 0.414% VDD; top 1.568% VDD, as in release 1.1 | runs/ipp_slice_srcfirst-1.rst, runs/ipp_top_srcfirst-1.rst |
-| IR drop of both levels at 1.25 times the workload | 3% per rail | 2.478% VDD, 2.115% VSS | `make checks-srcmac`, runs/release-1.1.rst |
-| Power workload | heavier of traffic and MBIST | traffic: slice 33.00 mW, top 278.50 mW (release 1.0's MBIST: 30.77 and 276.25) | runs/ipp_slice_srcfirst-1.rst, runs/ipp_top_srcfirst-1.rst, runs/power.rst |
-| DRC and LVS | no error beyond a stock block's | 0 at both levels on the windows checked: the release 1.2 slice 83 of 132 over eight draws, every one of the 29 windows that the ECO touched among them, the top 255 of 1,275 in its run; LVS clean at both | runs/release-1.2.rst, runs/ipp_top_srcfirst-1.rst |
-| Scan chains within 2% | 2% | eight chains of 4,688 to 4,689 flops, spread 0.02%, as in release 1.0; 25 spare flops outside them | `make checks-srcmac`, `make sim-srcmac` |
-| Four-state reset, no unknown control output | none | passes on the RTL, the synthesized and the final netlists, from unknown TAP flops | `make sim-x-reset` |
-| MBIST on the final netlist | passes, faults found | no fault: pass; a fault in each macro shape reported at the right slice, macro and address | `make sim-srcmac`, runs/release-1.1.rst |
-| Coverage | 90% lines and branches | slice 100%, 100%; top 99.7% lines, 99.5% branches | runs/release-1.1.rst |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29/30, 19/20 and the change's 8 of 8; top 30/30, 20/20 | runs/ipp_slice_srcfirst-1.rst, runs/release-1.2.rst |
+| Target | Specification | Release 1.2 | Release 2.0 | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | slice and top SIGNOFF PASS with the release bars; releases 1.0 and 1.1 too | slice and top SIGNOFF PASS with the release bars | runs/release-2.0.rst |
+| Core clock, 909 ps at SS, 0.63 V, 100 C, 5% OCV | setup met | slice +6.1 ps; top +39.3 ps, every mode | slice +12.4 ps; top +51.9 ps, every mode | ipp_slice_srcfirst-1, ipp_top_srcfirst-1; ipp_slice_compact-1, ipp_top_compact-1 |
+| Hold at SS and FF, four modes | met | slice +12.0 ps at FF; top +13.4 ps at FF | slice +4.0 ps at FF; top +17.4 ps at FF | the same |
+| Flat timing across the hierarchy, four modes | met | setup +21.0 ps at SS (func, capture, mbist), +692 ps in shift; hold +23.1 ps at SS, +13.1 ps at FF | setup +27.0 ps at SS (func, capture, mbist), +632.9 ps in shift; hold +6.7 ps at SS, +4.1 ps at FF | `make flat-srcfirst`; `make flat-compact` |
+| Port registers within 30 ps of their mean | 30 ps | 19.2 ps at SS, 6.9 ps at FF, 1,528 registers of both levels | 17.4 ps at SS, 15.4 ps at FF, 1,528 registers of both levels | `make checks-srcfirst`; `make checks-compact` |
+| Bridged 64-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | 100%, 100% | whole runs, bench |
+| Routed 80-byte line rate | at least 99.9% | 100%, 100% | 100%, 100% | whole runs, bench |
+| Bridged latency | at most 13 cycles | 12 (slice), 13 (top) | 12, 13 | whole runs, bench |
+| Routed latency | at most 26 cycles | 22 (slice), 23 (top) | 22, 23 | whole runs, bench |
+| Group source rule, every precedence case | drop 7 as the interface document gives, ahead of a port-VLAN miss from release 1.2 | `group_source` passes at both levels and on the top's final netlist; release 1.1's slice netlist is refused | the same on the derivative's netlists | whole runs, `make sim-srcfirst`, `make sim-compact` |
+| Die area | first die: slice at most 11,400 um2, top 126,000 um2; release 2.0: the trial's outline | slice 11,244 um2, top 124,370 um2 (501.2 x 248.1 um) | slice 8,448 um2 (96 x 88 um), top 97,747 um2 (439.884 x 222.21 um) | whole runs, goals |
+| Top aspect (release 2.0) | 1.9:1 to 2.1:1 | 2.02:1 | 1.98:1 | `make checks-compact` |
+| Slice cells | 24,000 planned, ceiling 48,000 | 9,910 at synthesis; 13,510 routed, 150 spares and ties among them | 9,863 at synthesis; 13,677 routed, 120 spares and ties among them | `make checks-srcmac`; `make checks-compact` |
+| Top's own cells | 15,000 planned, ceiling 30,000 | 11,849 at synthesis; 20,873 routed, 225 spares and ties among them | 11,849 at synthesis; 22,237 routed, 195 spares and ties among them | the same |
+| Starting slice utilization | 56% on the first die, 75.4% on the derivative | 56.1% | 75.35% at the floorplan (the generator's 75.36%), 76.43% placed | `make checks`, `make checks-compact` |
+| Channels between slices | at most 10 um | 9.61 um channels, 9.96 um spine | 9.60 um channels, 9.96 um spine | the same |
+| SLVT share | at most 28% of cells | 3.7% slice, 7.7% top's own, 4.4% whole design | 2.9% slice, 7.7% top's own, 3.7% whole design | `make checks-srcmac`; `make checks-compact` |
+| Static IR drop | 0.6% slice, 1.8% top | slice 0.414% VDD; top 1.568% VDD, as in release 1.1 | slice 0.164% VDD, 0.150% VSS; top 1.048% VDD, 1.228% VSS | whole runs |
+| IR drop of both levels at 1.25 times the workload | 3% per rail | 2.478% VDD, 2.115% VSS | 1.515% VDD, 1.723% VSS | `make checks-srcmac`; `make checks-compact` |
+| Power workload | heavier of traffic and MBIST | traffic: slice 33.00 mW, top 278.50 mW (release 1.0's MBIST: 30.77 and 276.25) | traffic: slice 33.08 mW, top 278.38 mW | whole runs, runs/power.rst |
+| DRC and LVS | no error beyond a stock block's | 0 on the windows checked: the slice 83 of 132 over eight draws, every one of the 29 windows that the ECO touched among them, the top 255 of 1,275; LVS clean at both | 0 on the windows checked over three draws: the slice 51 of 90, the top 372 of 1,012; LVS clean at both | runs/release-1.2.rst; runs/release-2.0.rst |
+| Scan chains within 2% | 2% | eight chains of 4,688 to 4,689 flops, spread 0.02%; 25 spare flops outside them | eight chains of 4,688 to 4,689 flops, spread 0.02%; 77 spare flops (8 a slice, 13 in the top) outside them | `make checks-srcmac`; `make checks-compact` |
+| Four-state reset, no unknown control output | none | passes on the RTL, the synthesized and the final netlists | passes on the final netlists | `make sim-x-reset`, `make sim-compact` |
+| MBIST on the final netlist | passes, faults found | no fault: pass; a fault in each macro shape reported at the right slice, macro and address | no fault: pass; faults in a way, an upper bridge-domain half and a gateway MAC table reported at slice 1 macro 2 address 200, slice 3 macro 5 address 0 and slice 6 macro 7 address 100 | `make sim-srcmac`; `make sim-compact` |
+| Coverage | 90% lines and branches | slice 100%, 100%; top 99.7% lines, 99.5% branches | the same | whole runs |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29/30, 19/20 and the change's 8 of 8; top 30/30, 20/20 | the same | whole runs |
 
 ## Using it
 
@@ -147,7 +208,7 @@ are given in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: benches, coverage and mutants at both levels for release 1.0 and for the release 1.1 and 1.2 patches, the spare mapping's cases, the slice through placement with its floorplan checks and equivalence, and the early sign-off of both levels |
+| `make ci` | the test command: benches, coverage and mutants at both levels for release 1.0 and for the release 1.1 and 1.2 patches, the spare mapping's cases, the first die's and the derivative's slice through placement with their floorplan checks and equivalence, the derivative's plan check and its bad plans, the outline check's bad case, and the early sign-off of both levels of both dies |
 | `make LEVEL=ipp_slice place` | synthesis, floorplan and placement of the slice (`LEVEL=ipp_top` for the top) |
 | `make LEVEL=ipp_slice final views` | routing, GDS and the slice's LEF and Liberty views |
 | `make LEVEL=ipp_top eco` | the top's layout with its timing ECO on the routed wires, and its GDS |
@@ -162,8 +223,14 @@ are given in [tools/README.rst](tools/README.rst).
 | `make flat-srcfirst checks-srcfirst sim-srcfirst proofs-srcfirst check-inputs` | flat timing, the checks, the netlist simulations, the shift hold proof and the open-input check on the release 1.2 layouts; `make srcfirst-cases` runs the bad cases of the new checks |
 | `make handoff-srcfirst handoff-check-srcfirst` | the release 1.2 views, scan description, spine pin order and spare lists with the used spares marked, in `build/handoff-1.2` |
 | `make hold-trace` | the trace of the release 1.1 top's hold buffers (runs/hold-buffers-1.1.rst) |
-| `make signoff` | every level of the three releases from a clean checkout to GDS, the six whole sign-off runs, then flat timing, the checks, simulations and proofs of each release (`SIGNOFF_ARGS=--release` for a release) |
-| `signoff run signoff/ipp_slice.toml` | the whole sign-off run of one level (`ipp_slice_srcmac.toml` and `ipp_top_srcmac.toml` for release 1.1, `ipp_slice_srcfirst.toml` and `ipp_top_srcfirst.toml` for release 1.2) |
+| `make grid-trial`, `make grid-trial-maps` | the release 2.0 grid trial and its loss maps (runs/compact-grid-trial.rst) |
+| `make compact-sources`, then `make LEVEL=ipp_slice VARIANT=compact final views` | release 2.0's slice, after release 1.2's patched sources: its floorplan from the generator (`make compact-slice-plan`, checked by `make check-compact-plan`), synthesis of release 1.2's patched sources, layout with spares, GDS, LEF and Liberty |
+| `make LEVEL=ipp_top VARIANT=compact eco` | release 2.0's top on the trial's outline, with its timing ECO and GDS |
+| `make flat-compact checks-compact checks-compact-cases sim-compact proofs-compact` | flat timing, the checks (with the outline, aspect and the derivative's plan), their bad cases, the netlist simulations and the shift hold proof on the release 2.0 layouts |
+| `make handoff-compact`, `make hold-trace-compact`, `make spine-pins-compact` | the release 2.0 views, scan description, spine pin order and spare lists in `build/handoff-2.0`; the trace of its top's hold buffers; its spine pin order (doc/spine_pins_compact.txt) |
+| `make drop-maps-compact`, `make drc-seeds-compact drc-windows-compact` | release 2.0's drop maps from its whole runs; two more drc draws of each level and the list of windows checked |
+| `make signoff` | every level of the four releases from a clean checkout to GDS in two chains side by side (the first die's releases, and release 2.0), the eight whole sign-off runs one at a time, then flat timing, the checks, simulations and proofs of each release (`SIGNOFF_ARGS=--release` for a release) |
+| `signoff run signoff/ipp_slice.toml` | the whole sign-off run of one level (`ipp_slice_srcmac.toml` and `ipp_top_srcmac.toml` for release 1.1, `ipp_slice_srcfirst.toml` and `ipp_top_srcfirst.toml` for release 1.2, `ipp_slice_compact.toml` and `ipp_top_compact.toml` for release 2.0) |
 
 `build/` holds all output and is never committed. Stages rerun when the
 content of their inputs changes.
@@ -176,6 +243,7 @@ content of their inputs changes.
 - `doc/design_review.rst`: the review table
 - `doc/integration.rst`: what the chip team must do around the block
 - `doc/spine_pins.txt`: the slice's spine pins with the top's nets and registers (generated by `make spine-pins`)
+- `doc/spine_pins_compact.txt`: the same for release 2.0 (generated by `make spine-pins-compact`)
 - `eco/srcmac.patch`: release 1.1's RTL, model, generator, cases and bench changes, which make applies to a copy of the sources
 - `eco/srcfirst.patch`: release 1.2's, which make applies on top of the first to a copy of its own
 - `runs/`: the run table and a record of each run that decided something
@@ -184,9 +252,9 @@ content of their inputs changes.
 
 Closed:
 - Specification, interface, constraints document, review table (R1 to R16,
-  and P1 to P4 from the reading of the first full pass) and integration
-  notes. RTL frozen at commit `ecb0b15`: a later RTL change needs a reason
-  from a report, a review row or a failing test.
+  P1 to P4, E1 to E5, M1 to M4 and D1 to D5) and integration notes. RTL
+  frozen at commit `ecb0b15`: a later RTL change needs a reason from a
+  report, a review row or a failing test.
 - Reference model, generated cases, both benches and the project
   simulations, the counter carry run among them. CI (`make ci`) passed from
   a clean clone with an empty HOME at commit `54fe74b` in 8 min 58 s.
@@ -195,46 +263,41 @@ Closed:
   MAC rule as an ECO on release 1.0's layouts, with its own sign-off
   configurations, frozen tables and goals; release 1.0's netlists, DEF and
   SPEF rebuild byte for byte from it (`make release-1.0-check`), and its
-  configurations stay runnable. CI (`make ci`, release 1.1's benches,
-  coverage and mutants included) passed from a clean clone with an empty
+  configurations stay runnable. CI passed from a clean clone with an empty
   HOME at commit `f10178d` in 17 min 47 s, beside a release run.
-- Release 1.2 (runs/release-1.2.rst): the group source rule ahead of a
-  port-VLAN miss, built in metal alone with ten of release 1.1's slice
-  spares; no cell added, removed, moved or resized at either level, the
-  slice's frozen table with base layers and its equivalence pass, slacks
-  within 1 ps of release 1.1's. Release 1.1's netlists, DEF, SPEF and slice
-  LEF have checksums (`make release-1.1-check`), which the release 1.2 ECO
-  checks first (review row M1); every cell input of the release 1.2 slice
-  is on a driven net (`make check-inputs`, review row M2). CI (`make ci`,
-  release 1.2's benches, coverage and mutants and the spare mapping's cases
-  included) passed from a clean clone with an empty HOME at commit
-  `196f10e` in 32 min 48 s, beside a release run.
-- Spare cells at both levels (140 and 210, with tie cells), outside the scan
-  chains, listed for the next change in metal alone with the ten used ones
-  marked (`make handoff-srcfirst`): 130 slice spares and all 210 of the
-  top's are free.
-- `ipp_slice`: routed, GDS, Liberty views per corner, whole sign-off run
-  SIGNOFF PASS.
-- `ipp_top`: eight balanced scan chains, clock trunk balanced in the clock
-  tree stage, routed GDS with the slices merged, a scripted timing ECO on
-  the routed layout, and a whole sign-off run SIGNOFF PASS, drc and lvs
-  included.
-- Static IR drop at both levels and combined; flat timing in all four modes
-  at SS and FF, counted from the port registers of both levels.
-- Power of full-rate traffic and of all-macro MBIST measured at both levels;
-  traffic is the heavier and is the workload.
-- Hand-off: LEF, Liberty (SS, FF, TT), netlist, SPEF, per-mode SDC, GDS and
-  database of both levels (`make handoff`), the scan description checked
-  against simulation, and the spine pin order (doc/spine_pins.txt).
+- Release 1.2 at commit `46f14a8` (runs/release-1.2.rst): the group source
+  rule ahead of a port-VLAN miss, built in metal alone with ten of release
+  1.1's slice spares; no cell added, removed, moved or resized at either
+  level, the slice's frozen table with base layers and its equivalence
+  pass, slacks within 1 ps of release 1.1's. Its top has no frozen table:
+  the first release run (commit `aec2f9f`) failed the top on one that the
+  configuration should not have had, since frozen compares a fix or an ECO
+  with its start and the top's DEF, netlist and SPEF are release 1.1's byte
+  for byte; the pending row that blamed the tool was withdrawn (review row
+  M4). Release 1.2's netlists, DEF, SPEF, slice LEF and Liberty have
+  checksums (`make release-1.2-check`), which the release run held. CI
+  passed from a clean clone with an empty HOME at commit `196f10e` in 32
+  min 48 s.
+- Release 2.0 at commit `46f14a8` (runs/release-2.0.rst): release 1.2's
+  function on a die 21.4% smaller, chosen by a grid trial; both levels
+  SIGNOFF PASS with the release bars, flat timing, the checks, the netlist
+  simulations and the hand-off (`build/handoff-2.0`) on its layouts. CI,
+  with the derivative's floorplan, plan check, outline check and their bad
+  cases, passed from a clean clone with an empty HOME at commit `88077ba`
+  in 42 min 14 s.
+- Spare cells at both levels of both dies, outside the scan chains, listed
+  for the next change in metal alone: the first die's 140 and 210 (ten of
+  the slice's used by release 1.2), the derivative's 112 and 182 with 8 and 13 tie cells, all free.
+- Static IR drop at both levels and combined, and flat timing in all four
+  modes at SS and FF, on both dies.
+- Hand-off of every release: LEF, Liberty (SS, FF, TT), netlist, SPEF,
+  per-mode SDC, GDS and database of both levels, the scan description
+  checked against simulation, and the spine pin order.
 
 Open:
-- `signoff/pending` holds one row: the release 1.2 top's frozen table.
-  Sign-off stops on it with "frozen.start is the final layout itself",
-  because release 1.2 leaves the top's DEF, netlist and SPEF equal to
-  release 1.1's byte for byte. `make srcfirst-top` compares those three
-  files with release 1.1's in its place. The top's release 1.2
-  configuration can therefore not pass with the release bars, which allow
-  nothing open.
+- Nothing is pending in `signoff/pending`.
+- drc checks a share of each die's windows in each run (below); the rest
+  were never checked.
 
 Weaknesses:
 - The slice's worst setup is +5.5 ps in release 1.1 (+4.8 ps in 1.0,
@@ -250,7 +313,25 @@ Weaknesses:
   clean beyond stock markers. On release 1.2's slice eight draws (the
   default seed and 1 to 7) covered 83 windows, every one of the 29 that
   hold a rerouted net or a used spare among them (`scripts/eco_windows.py`,
-  runs/release-1.2-drc-slice.txt). The rest were never checked.
+  runs/release-1.2-drc-slice.txt). On release 2.0's layouts three draws (the default seed, 1 and 2)
+  covered 51 of the slice's 90 windows and 372 of the top's 1,012, all
+  clean beyond stock markers (runs/release-2.0-drc-slice.txt,
+  runs/release-2.0-drc-top.txt). The rest were never checked.
+- Release 2.0's least margins are the slice's hold at FF, +4.0 ps on a
+  scan hop inside the output queue (the flow's own report reads 4.1 ps on
+  the same path), and flat hold at FF, +4.1 ps in every mode, on the same scan hop inside
+  each slice.
+- The derivative slice's own flow report reads -6.9 ps of setup on the
+  `dec_data` outputs, where sign-off reads +23.1 ps: the flow's output
+  budget counts a reference clock latency of 191.0 ps against the
+  launching register's 233.5 ps. The difference was not traced further.
+- The derivative top holds 3,285 hold buffers against release 1.1's 2,321
+  (runs/hold-buffers-2.0.rst). Flat timing needs 536 of them at 0 ps; none
+  was removed, and no shared trunk was tried.
+- The grid trial's figures are its own solutions scaled by the first die's
+  ratio of sign-off to trial; sign-off then read the derivative below
+  them (1.048% against 1.121% at the top, 0.164% against 0.212% in the
+  slice).
 - The slice's power enters the top's drop analysis as its own run's traffic
   figure, so MBIST inside the slices reaches the top only through the
   slice's own comparison.
