@@ -283,8 +283,8 @@ Closed:
   SIGNOFF PASS with the release bars, flat timing, the checks, the netlist
   simulations and the hand-off (`build/handoff-2.0`) on its layouts. CI,
   with the derivative's floorplan, plan check, outline check and their bad
-  cases, passed from a clean clone with an empty HOME at commit `88077ba`
-  in 42 min 14 s.
+  cases, passed from a clean clone with an empty HOME at commit `f1df730`
+  in 23 min 13 s (at `88077ba` in 42 min 14 s, beside a release run).
 - Spare cells at both levels of both dies, outside the scan chains, listed
   for the next change in metal alone: the first die's 140 and 210 (ten of
   the slice's used by release 1.2), the derivative's 112 and 182 with 8 and 13 tie cells, all free.
