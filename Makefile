@@ -15,6 +15,7 @@ all: place
 
 include tools/tools.mk
 include compact.mk
+include fast.mk
 include checks.mk
 include tools/sim.mk
 include handoff.mk
@@ -29,7 +30,8 @@ STAMP = python3 scripts/stamp.py
 
 # Sources and the constraints that synthesis and layout share
 SOURCES = $(or $(VARIANT_SOURCES),$(shell python3 scripts/design_files.py $(LEVEL)))
-FLOW_SDC ?= $(firstword $(wildcard constraints/$(LEVEL)/flow.sdc) constraints/$(LEVEL)/func.sdc)
+CONSTRAINTS_DIR ?= constraints/$(LEVEL)
+FLOW_SDC ?= $(firstword $(wildcard $(CONSTRAINTS_DIR)/flow.sdc) $(CONSTRAINTS_DIR)/func.sdc)
 # The RTL's own default holds unless RECIRC_DEPTH is given
 PARAMETERS_ipp_slice = $(if $(RECIRC_DEPTH),RECIRC_DEPTH=$(RECIRC_DEPTH))
 BLACKBOXES_ipp_top = ipp_slice
@@ -84,7 +86,7 @@ SYNTH_ENV = DESIGN_NAME=$(LEVEL) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" 
   SYNTH_SDC=$(abspath $(FLOW_SDC)) SYNTH_SDC_DIR=/opt/signoff
 
 $(STAMPS)/synth.sha: FORCE
-	@$(STAMP) $@ --files $(SOURCES) $(wildcard $(dir $(FLOW_SDC))*) tools/synth.tcl tools/tools.mk scripts/design_files.py \
+	@$(STAMP) $@ --files $(SOURCES) $(wildcard $(dir $(FLOW_SDC))*) $(VARIANT_SYNTH_INPUTS) tools/synth.tcl tools/tools.mk scripts/design_files.py \
 	  --values "$(PARAMETERS_$(LEVEL))" "$(DONT_USE)" "$(SLOW_LIBS)"
 
 $(NETLIST): $(STAMPS)/synth.sha
@@ -135,7 +137,7 @@ floorplan: $(BUILD)/floorplan/$(LEVEL).def
 
 # Placement, with the scan chain stitched after global placement
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	@$(STAMP) $@ --files $(STAMPS)/floorplan.sha $(wildcard flow/$(LEVEL)/place*.tcl $(if $(VARIANT),$(VARIANT_DIR)/place*.tcl))
+	@$(STAMP) $@ --files $(STAMPS)/floorplan.sha $(wildcard flow/$(LEVEL)/place*.tcl $(if $(VARIANT),$(addsuffix /place*.tcl,$(VARIANT_DIRS))))
 
 $(BUILD)/place/$(LEVEL).def: $(STAMPS)/place.sha $(BUILD)/floorplan/$(LEVEL).def
 	$(ORFS) do-place
@@ -151,7 +153,7 @@ place: $(BUILD)/place/$(LEVEL).def
 
 # Clock tree
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	@$(STAMP) $@ --files $(STAMPS)/place.sha $(wildcard flow/$(LEVEL)/cts*.tcl $(if $(VARIANT),$(VARIANT_DIR)/cts*.tcl))
+	@$(STAMP) $@ --files $(STAMPS)/place.sha $(wildcard flow/$(LEVEL)/cts*.tcl $(if $(VARIANT),$(addsuffix /cts*.tcl,$(VARIANT_DIRS))))
 
 $(BUILD)/cts/$(LEVEL).def: $(STAMPS)/cts.sha $(BUILD)/place/$(LEVEL).def
 	$(ORFS) do-cts
@@ -161,7 +163,7 @@ cts: $(BUILD)/cts/$(LEVEL).def
 
 # Routing
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	@$(STAMP) $@ --files $(STAMPS)/cts.sha $(wildcard flow/$(LEVEL)/route*.tcl $(if $(VARIANT),$(VARIANT_DIR)/route*.tcl))
+	@$(STAMP) $@ --files $(STAMPS)/cts.sha $(wildcard flow/$(LEVEL)/route*.tcl $(if $(VARIANT),$(addsuffix /route*.tcl,$(VARIANT_DIRS))))
 
 $(BUILD)/route/$(LEVEL).def: $(STAMPS)/route.sha $(BUILD)/cts/$(LEVEL).def
 	$(ORFS) do-route
@@ -171,7 +173,7 @@ route: $(BUILD)/route/$(LEVEL).def
 
 # Final database, GDS and netlist
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
-	@$(STAMP) $@ --files $(STAMPS)/route.sha $(wildcard flow/$(LEVEL)/final*.tcl $(if $(VARIANT),$(VARIANT_DIR)/final*.tcl))
+	@$(STAMP) $@ --files $(STAMPS)/route.sha $(wildcard flow/$(LEVEL)/final*.tcl $(if $(VARIANT),$(addsuffix /final*.tcl,$(VARIANT_DIRS))))
 
 $(BUILD)/final/$(LEVEL).def: $(STAMPS)/final.sha $(BUILD)/route/$(LEVEL).def
 	$(ORFS) do-finish $(RESULTS)/6_final.gds
@@ -205,7 +207,7 @@ $(BUILD)/eco/$(LEVEL).def: $(STAMPS)/eco.sha $(BUILD)/final/$(LEVEL).def
 	  || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	touch $(ECO_RESULTS)/eco_none.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift \
-	  ECO_SHIFT_SDC=$(CURDIR)/constraints/$(LEVEL)/shift.sdc ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
+	  ECO_SHIFT_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/shift.sdc ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
 	  > $(BUILD)/eco/eco_shift.log 2>&1 || { tail -20 $(BUILD)/eco/eco_shift.log; exit 1; }
 	grep -h '^eco: ' $(BUILD)/eco/eco.log $(BUILD)/eco/eco_shift.log
 	$(ORFS_ECO) do-finish do-gds
@@ -270,9 +272,9 @@ define flat_run
 	mkdir -p $(2) && rm -f $(2)/summary.txt
 	for mode in func shift capture mbist; do for corner in slow fast; do \
 	  log=$(2)/$$mode.$$corner.log; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(2) \
-	    FLAT_TOP_DIR=$(1) FLAT_SLICE_DIR=$(SLICE_VIEWS_DIR) \
-	    $(PNR_EXE) -exit -threads $(NUM_CORES) flow/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  ( $(if $(FLAT_ROOT),cd $(FLAT_ROOT) &&) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_OUT=$(abspath $(2)) FLAT_TOP_DIR=$(abspath $(1)) FLAT_SLICE_DIR=$(abspath $(SLICE_VIEWS_DIR)) \
+	    $(PNR_EXE) -exit -threads $(NUM_CORES) $(CURDIR)/flow/flat_timing.tcl ) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -q '^flat: .* setup WNS' $$log || { echo "flat: no summary in $$log"; exit 1; }; \
 	  grep '^flat: .* setup WNS' $$log | tail -1 | tee -a $(2)/summary.txt; \
 	done; done
@@ -292,7 +294,7 @@ check: $(BUILD)/place/$(LEVEL).def
 	for mode in func shift capture mbist; do \
 	  log=$(BUILD)/place/check_stage_$$mode.log; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(CHECK_STAGE_TCL) RUN_LOG_NAME_STEM=check_3_place_$$mode \
-	    VIEW_STAGE=3_place VIEW_OUT=$(BUILD_DIR)/place/$(LEVEL).$$mode CHECK_SDC=$(CURDIR)/constraints/$(LEVEL)/$$mode.sdc \
+	    VIEW_STAGE=3_place VIEW_OUT=$(BUILD_DIR)/place/$(LEVEL).$$mode CHECK_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/$$mode.sdc \
 	    > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	  grep '^check: ' $$log; \
 	done

@@ -5,6 +5,7 @@
 VARIANT ?=
 VARIANT_SUFFIX = $(if $(VARIANT),_$(VARIANT))
 VARIANT_DIR = flow/$(VARIANT)/$(LEVEL)
+VARIANT_DIRS = $(VARIANT_DIR)
 FLOW_CONFIG = $(if $(VARIANT),$(VARIANT_DIR),flow/$(LEVEL))/config.mk
 SLICE_BUILD = build/ipp_slice$(VARIANT_SUFFIX)
 CHECK_STAGE_TCL = $(if $(VARIANT),flow/$(VARIANT)/check_stage.tcl,flow/check_stage.tcl)

@@ -1,0 +1,11 @@
+# Top layout settings, 1.2 GHz grade
+
+FAST_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# The grade slice's views, or its abstract before it is routed
+SLICE_VIEWS_DIR ?= $(abspath $(FAST_DIR)/../../../build/ipp_slice_fast/final)
+export SLICE_LEF ?= $(firstword $(wildcard $(abspath $(SLICE_VIEWS_DIR))/ipp_slice.lef) \
+  $(abspath $(FAST_DIR)/../../../build/ipp_slice_fast/abstract/ipp_slice.lef))
+
+# Release 2.0's die, bumps, grid, trunk and spares
+include $(FAST_DIR)/../../compact/ipp_top/config.mk
