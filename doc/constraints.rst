@@ -427,3 +427,48 @@ settings are what follows the implementation:
 
 Note that equivalence is then proved with ``test_mode`` at 0. The test-mode
 bypass of the SRAMs is covered by simulation only.
+
+Constraints of the 1.2 GHz grade
+--------------------------------
+
+Release 2.1, the 1.2 GHz grade, has its own copy of these files in
+``constraints/fast/ipp_slice`` and ``constraints/fast/ipp_top``, with the same
+modes, files and order. It differs only where the core period enters. Each
+level's ``period.tcl`` sets ``core_period`` to 833 ps, and ``clocks.tcl``
+sources it and runs ``clk`` at that period in every mode but ``shift``, which
+stays at 5 ns. The two files must agree, because the grade's design files
+take the period of ``clk`` from them and stop when they differ.
+
+The slice writes its descriptor and decision budgets as the period less the
+setup uncertainty less the slice's share, so that they follow the period. The
+specification derives the shares in section Release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``dsc_valid``, ``dsc_data``
+     - 833 - 27 - 150 = 656 ps, at least 30 ps
+     -
+   * - ``dsc_ready``, ``dec_valid``, ``dec_data``
+     -
+     - 833 - 27 - 100 = 706 ps
+   * - ``dec_ready``
+     - 400 ps
+     -
+
+The budgets take ``core_period``, not the mode's period, so they hold in every
+mode, as at 909 ps. ``dec_ready`` keeps 400 ps, which leaves the slice
+833 - 27 - 400 = 406 ps. The spine, scan and test ports keep their shares of
+the mode's period.
+
+The top's port budgets stay as the specification gives them in ps, so its
+``ports.tcl`` matches release 2.0's. Its crossings are bounded to one core
+period (``set_max_delay -ignore_clock_latency $core_period``) with hold cut
+as before, so the exceptions are those listed above with 833 in place of 909.
+Sign-off reads these files through the grade's shared settings
+(``signoff/ipp_slice_fast.common.toml`` and
+``signoff/ipp_top_fast.common.toml``), whose slice entries give the same
+0.656 and 0.706 ns.

@@ -16,7 +16,8 @@ release 1.0 layouts. Rows M1 to M3 come from the review of the release 1.2
 plan, which moves that rule ahead of a port-VLAN miss in metal alone, and row
 M4 from a reading of its first release run. Rows D1 to D5 come from the
 review of the release 2.0 plan, which puts release 1.2's function on a
-smaller die.
+smaller die. Rows G1 to G4 come from the review of the release 2.1 plan, a
+1.2 GHz speed grade of that die.
 
 The last column names the covering run. The slice bench's runs are
 ``workload``, ``bridged64``, ``latency``, ``backpressure`` (the ``dec_ready``
@@ -407,6 +408,68 @@ power-up, since sign-off takes at most twelve runs.
        ``signoff/ipp_slice_compact.toml`` and ``signoff/ipp_top_compact.toml``
        (8,448 and 97,750 um2), judged in the release run of ``46f14a8``
        (runs/release-2.0.rst)
+   * - G1
+     - The locked benches' test list is closed, their arrival rates are fixed
+       in cycles (routed 80-byte traffic at 0.909 passes a cycle), the top
+       bench already has the twelve runs that sign-off allows, and an extra
+       bench does not count at a release. A goal on
+       ``bench_routed64_line_rate_pct`` would have no figure and fail every
+       release run, and sign-off's power and drop would stay on the lighter
+       stream. The bench runs at the first clock's ``period_ns``, so a grade
+       that set only ``target_ns`` would simulate at 909 ps.
+     - high
+     - The grade's design files set both ``period_ns`` and ``target_ns`` of
+       ``clk`` to 0.833. The locked benches stay the sign-off bench, with no
+       64-byte goal. The 64-byte stream, its ``routed64_line_rate_pct`` and
+       its activity come from the project's testbench on the final netlists.
+       Its bad case, the stream at the 1.1 GHz arrival rate, must print under
+       99.9. The combined drop check takes the heavier of that power and
+       sign-off's.
+     - ``signoff run signoff/ipp_top_fast.toml --only bench,goals`` on the
+       trial netlists, the project's 64-byte run and its bad case, and the
+       drop check's log naming its workload. Not yet run.
+   * - G2
+     - The descriptor pins of ``u_slice3`` and ``u_slice7`` lie up to 377 um
+       from the west edge, 264 ps of wire. Slice shares of 190 ps in and
+       150 ps out need (264 + 190) x 1.05 = 477 ps against 442 ps on
+       ``dsc_data`` and (264 + 150) x 1.05 = 435 ps against 397 ps on
+       ``dsc_ready``, so the top and flat timing would fail by about 35 ps.
+     - high
+     - The slice keeps 150 ps in and 100 ps out, 656 and 706 ps of link
+       budget at 833 ps. It may take at most 157 and 114 ps with OCV, so the
+       far paths meet by about 7 and 15 ps at the estimated wire rate.
+     - the trial's placed top and the grade's flat timing, read on
+       ``dsc_data`` of slices 3 and 7 and on ``dsc_ready[3]`` and
+       ``dsc_ready[7]``. Not yet run.
+   * - G3
+     - ``signoff/ipp_slice.common.toml`` requires input delays of 0.732 ns
+       on ``dsc_*`` and output delays of 0.782 ns on ``dsc_*`` and
+       ``dec_*``. Included files add up and the first matching entry binds,
+       so a grade configuration that included it would leave the slice 74 ps
+       in and 24 ps out at 833 ps. ``dsc_data[11]`` would fail by 64 ps and
+       ``dec_data`` by 53 ps, and repair would spend SLVT and area on them.
+       ``constraints/ipp_slice/ports.tcl`` writes 909 ps into the same
+       budgets.
+     - medium
+     - The grade has shared settings of its own with the 833 ps budgets
+       (``signoff/ipp_slice_fast.common.toml``), and its slice SDC
+       (``constraints/fast/ipp_slice/ports.tcl``) writes each budget as the
+       period less the uncertainty less the share.
+     - ``signoff run signoff/ipp_slice_fast.toml --only timing`` on the
+       routed trial slice, with the sdc item passing at 0.656 and 0.706 ns.
+       Not yet run.
+   * - G4
+     - Release 2.0's release run took 3 h 54 min for eight configurations.
+       The grade adds about 48 minutes of whole runs (10.5 and 38 minutes on
+       release 2.0), heavier repair at 833 ps, and its flat timing, checks,
+       simulations and hand-off, which leaves about 18 minutes of a
+       five-hour run.
+     - medium
+     - The trial measures the grade's build time. The grade builds as a
+       third chain, started first, slice runs may overlap a top's DRC, and
+       the release record gives each step's start and end.
+     - the release run of the release 2.1 commit, with its durations. Not
+       yet run.
 
 Surviving mutants
 -----------------

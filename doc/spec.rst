@@ -1052,3 +1052,195 @@ Derivative targets
        and flat, latency and rate, chains within 2%, faults found in each
        macro shape, SLVT at most 28%, port registers within 30 ps of their
        mean
+
+Release 2.1
+-----------
+
+Release 2.1 is a speed grade of release 2.0 with the core clock at 1.2 GHz
+(833 ps), so that all-routed traffic holds line rate at all packet sizes. New
+layouts are built on release 2.0's function, die and supply grid, and release
+2.0's files stay as they are.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+   * - function, names, benches and cases
+     - release 2.0's (release 1.2's RTL, ``RECIRC_DEPTH`` 12)
+   * - clocks
+     - ``clk`` at 833 ps in ``func``, ``capture`` and ``mbist``, the rest
+       unchanged
+   * - port budgets
+     - unchanged in ps at the top, new link budgets at the slice
+   * - die, pins, bumps and supply grid
+     - release 2.0's
+   * - layouts
+     - new, from synthesis to repair at 833 ps
+   * - RTL
+     - release 1.2's, unless lever 4 below is taken
+
+Rate at 1.2 GHz
+~~~~~~~~~~~~~~~
+
+A 64-byte frame takes 84 bytes on the wire, 1.68 ns at 400 Gb/s, and a routed
+packet takes two passes. At 833 ps the frame lasts 1.68 x 1.2 = 2.016 cycles
+(252/125), so all-routed traffic offers 2 / 2.016 = 0.992 passes a cycle and
+the slice keeps up. At 1.1 GHz it lasts 1.848 cycles and offers 1.082 passes
+a cycle, which the slice cannot take. No stage moves, so a bridged decision
+still takes 12 cycles at the slice and 13 at the top, and a routed one 22 and
+23. The locked benches' arrival rates are fixed in cycles and do not change.
+
+Where the 76 ps come from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each core-clock path loses 909 - 833 = 76 ps. The table gives release 2.0's
+least setup slacks and what they become at 833 ps with nothing else changed
+(runs ipp_slice_compact-1, ipp_top_compact-1 and release-2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - At 909 ps
+     - At 833 ps
+   * - slice, ``dsc_data[11]`` into the admission register
+     - +12.4 ps
+     - -64 ps on release 2.0's link budgets, about +12 ps with the slice's
+       shares kept
+   * - top, ``dec_ready[3]`` into the enable of a skid's clock gate
+     - +51.9 ps
+     - -24 ps
+   * - both levels flat, ``func``, ``capture`` and ``mbist``
+     - +27.0 ps
+     - -49 ps
+
+Port shares and link budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the top's port budgets stay fixed in ps, the far port paths lose the
+whole 76 ps. The far descriptor input keeps 833 - 364 - 27 = 442 ps and the
+far ``dsc_ready`` output 833 - 409 - 27 = 397 ps. The descriptor pins of
+``u_slice3`` and ``u_slice7`` lie up to 12 + 3 x (96 + 9.6) + 48 = 377 um
+from the west edge, about 264 ps of repeated M6 wire at 0.7 ps/um. With 5% OCV
+on wire and slice together, the slice can take at most
+442 / 1.05 - 264 = 157 ps from pin to register and 397 / 1.05 - 264 = 114 ps
+from register to pin.
+
+The slice therefore keeps its shares of 150 ps in and 100 ps out, and the far
+paths meet by about 7 and 15 ps at the estimated wire rate. Its link budgets
+become 833 - 27 - 150 = 656 ps of input delay and 833 - 27 - 100 = 706 ps of
+output delay, written in its constraints as the period less the uncertainty
+less the share. Shares of 190 ps and 150 ps would need
+(264 + 190) x 1.05 = 477 ps against 442 ps and (264 + 150) x 1.05 = 435 ps
+against 397 ps, and the top would fail by about 35 ps. The 76 ps must
+therefore be found on the top's wires and inside both levels.
+
+Closing timing
+~~~~~~~~~~~~~~
+
+A trial (``make fast-trial``) places both levels at 833 ps and lists the
+setup endpoints within 76 ps of failing by slack and class. Its record
+decides whether the RTL must change before anything is routed. The levers are
+then taken in this order, each judged at placement or global routing:
+
+1. Threshold voltage. SLVT may take up to 28% of the cells at each level and
+   over the whole block, against 2.9% in the slice and 7.7% in the top in
+   release 2.0 (run release-2.0).
+2. Sizing and buffering, with the flow's repair reading the port budgets as
+   sign-off reads them, so that it spends no SLVT or area on paths that meet
+   timing.
+3. Placement, timing-driven.
+4. RTL retiming, only where a path report shows logic that levers 1 to 3
+   cannot bring within 833 ps. It is a separate patch on release 1.2's
+   sources that keeps every cycle count and passes the locked benches, and
+   equivalence proves the layout equal to the patched RTL.
+5. The outline (98 x 90 um, then 100 x 92 um), only where levers 1 to 4 fail
+   on congestion or wire length.
+
+Test, power and supply at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Capture and MBIST run at 833 ps and shift at 5 ns. The 3,584 operation cycles
+of MBIST then take 3.0 us.
+
+The power workload is the heavier of all-routed 64-byte traffic at the
+grade's arrival rate, the locked workload (all-routed 80-byte traffic) run at
+833 ps, and all-macro MBIST at 833 ps. The locked benches cannot carry the
+64-byte stream, because their test list and run count are closed and their
+arrival rates are fixed in cycles. That stream comes from a testbench of the
+project, run on the final netlists. It prints ``routed64_line_rate_pct`` and
+gives the activity for the stream's power. Offered at the 1.1 GHz arrival
+rate, the stream must print under 99.9. Where the 64-byte stream is the
+heavier, the project's combined drop check scales sign-off's drop at each
+level by the ratio of the two powers.
+
+Power rises about 9% with the clock, about 9% with the traffic (0.992 passes
+a cycle against 0.909) and with SLVT leakage. Release 2.0's worst rails
+dropped 0.164% in the slice, 1.228% at the top and 1.723% over both levels at
+1.25 times the workload (run release-2.0). The limits leave room for
+1.8 / 1.228 = 1.47 times that current at the top and 3 / 1.723 = 1.74 times
+over both levels. The supply grid is therefore kept, and each level's drop is
+measured at sign-off.
+
+Hold repair grows, because SLVT cells are faster at FF. Release 2.0's top
+carries 3,285 hold buffers, 1,468 of them on scan hops (record Hold buffers
+of the release 2.0 top). The grade's hold buffers are traced by the same
+classes, and the scan-hop class is fixed once at its cause, with its count
+before and after.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+You build the grade as the variant ``fast`` (``VARIANT=fast``). For each
+``LEVEL`` (``ipp_slice``, ``ipp_top``) its layout settings in
+``flow/fast/LEVEL`` add to release 2.0's, and its constraints are in
+``constraints/fast/LEVEL``. Each level's ``period.tcl`` there holds the
+period, and the design files take both the period and the target of ``clk``
+from these files, because the benches run at the first clock's period.
+
+The configurations ``signoff/ipp_slice_fast.toml`` and
+``signoff/ipp_top_fast.toml`` include the locked limits and the grade's
+shared settings (``signoff/ipp_slice_fast.common.toml`` and
+``signoff/ipp_top_fast.common.toml``). Release 2.0's slice settings hold the
+909 ps link budgets, which the grade cannot override, because included files
+add up and the first matching entry binds. Goals hold ``period_ns`` to 0.833,
+which the locked limits would allow up to 0.909, and the die areas to 8,448
+and 97,750 um2. In the release run the grade builds as a separate chain,
+started first.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+   * - core clock
+     - 833 ps at SS with 5% OCV, 27 ps of setup and 8 ps of hold
+       uncertainty, met at both levels and flat in four modes at SS and FF
+   * - port budgets
+     - 364 ps in and 409 ps out at the top, APB 50% of its period, port
+       registers within 30 ps of their mean, link budgets of the slice 656 ps
+       in and 706 ps out
+   * - SLVT
+     - at most 28% of cells at each level and over the whole block
+   * - latency and rate
+     - 12 and 22 cycles at the slice, 13 and 23 at the top, every rate figure
+       (``routed64_line_rate_pct`` included) at least 99.9
+   * - die
+     - 96 x 88 um slices and a 439.884 x 222.21 um top, unless lever 5 is
+       taken
+   * - static drop
+     - 0.6% in the slice and 1.8% at the top on sign-off's workload, both
+       levels together at most 3% per rail at 1.25 times the heavier workload
+   * - scan and MBIST
+     - chains within 2% of each other, MBIST at 833 ps on the final netlists
+       with a fault in each macro shape found at the right macro
+   * - function
+     - release 1.2's, by the locked benches and by equivalence with its RTL
+       or the retiming patch
