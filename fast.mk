@@ -32,8 +32,9 @@ release-2.0-check:
 # from the grade's constraints and the grade's flow settings
 FT_DIR = build/fast
 FT_DESIGNS = $(FT_DIR)/design.json $(FT_DIR)/designs/ipp_slice.json
-$(FT_DESIGNS) &: $(SF_DIR)/designs/ipp_slice.json $(FT_PERIOD_TCL) scripts/fast_design.py
-	python3 scripts/fast_design.py --period $(FT_PERIOD_TCL) --source $(SF_DIR) --out $(FT_DIR)
+FT_SOURCE_DIR = build/srcfirst
+$(FT_DESIGNS) &: $(FT_SOURCE_DIR)/designs/ipp_slice.json $(FT_PERIOD_TCL) scripts/fast_design.py
+	python3 scripts/fast_design.py --period $(FT_PERIOD_TCL) --source $(FT_SOURCE_DIR) --out $(FT_DIR)
 
 fast-sources: $(FT_DESIGNS)
 
@@ -44,6 +45,9 @@ FT_FLAT_ROOT = $(CURDIR)/$(FT_DIR)/flat-root
 fast-flat-root:
 	mkdir -p $(FT_FLAT_ROOT)/constraints
 	ln -sfn $(CURDIR)/constraints/fast/ipp_top $(FT_FLAT_ROOT)/constraints/ipp_top
+
+# The top's ECO times both levels flat first
+build/ipp_top_fast/eco/ipp_top.def: | fast-flat-root
 
 # The trial: both levels synthesized and placed at the grade's period, with
 # every setup endpoint within the period's loss (909 - 833 = 76 ps) of
