@@ -8,11 +8,13 @@ HANDOFF_SLICE ?= build/ipp_slice/final
 HANDOFF_SCAN = $(HANDOFF_DIR)/ipp_top.scan
 HANDOFF_SPINE = $(HANDOFF_DIR)/spine_pins.txt
 HANDOFF_CASES = tests/cases/handoff
+HANDOFF_SCAN_CONSTRAINTS ?= constraints/ipp_top
 
 # Both read the layouts of record as they stand and name no layout file as a
 # prerequisite, so that asking for them never starts a layout stage
 scan-description:
-	python3 scripts/scan_description.py $(HANDOFF_TOP)/ipp_top.v $(HANDOFF_SLICE)/ipp_slice.v -o $(HANDOFF_SCAN)
+	python3 scripts/scan_description.py $(HANDOFF_TOP)/ipp_top.v $(HANDOFF_SLICE)/ipp_slice.v -o $(HANDOFF_SCAN) \
+	  --constraints $(HANDOFF_SCAN_CONSTRAINTS)
 
 spine-pins:
 	python3 scripts/spine_pins.py --lef $(HANDOFF_SLICE)/ipp_slice.lef --def $(HANDOFF_TOP)/ipp_top.def \

@@ -3,6 +3,7 @@
 .PHONY: handoff handoff-check handoff-check-cases
 
 HANDOFF_DIR ?= build/handoff
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_LEVELS = ipp_slice ipp_top
 HANDOFF_MODES = func shift capture mbist
 HANDOFF_CORNERS = $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner))))
@@ -40,7 +41,7 @@ $(HANDOFF_COPIES_$(1):%=$(HANDOFF_DIR)/$(1)/$(1)%): $(HANDOFF_DIR)/$(1)/%: $(HAN
 $(HANDOFF_DIR)/$(1)/$(1).odb: $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_LAYOUT_$(1))/$(1).def
 	mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc $(wildcard constraints/$(1)/*.tcl) flow/write_mode_sdc.tcl \
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_CONSTRAINTS)/$(1)/%.sdc $(wildcard $(HANDOFF_CONSTRAINTS)/$(1)/*.tcl) flow/write_mode_sdc.tcl \
   $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_LAYOUT_$(1))/$(1).def
 	mkdir -p $$(@D)
 	$$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_mode_sdc.tcl RUN_LOG_NAME_STEM=mode_$$* CORNER=WC CORNERS= \
@@ -53,7 +54,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # slice's are, one corner a session. Each session reads the slice's view of
 # the same corner, so the top's arcs time through the slices.
 HANDOFF_TOP_VIEWS = $(HANDOFF_DIR)/ipp_top/ipp_top.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ipp_top/ipp_top_%.lib)
-$(HANDOFF_TOP_VIEWS) &: flow/write_block_views.tcl constraints/ipp_top/flow.sdc $(wildcard constraints/ipp_top/*.tcl) \
+$(HANDOFF_TOP_VIEWS) &: flow/write_block_views.tcl $(HANDOFF_CONSTRAINTS)/ipp_top/flow.sdc $(wildcard $(HANDOFF_CONSTRAINTS)/ipp_top/*.tcl) \
   $(HANDOFF_RESULTS_ipp_top)/6_final.odb $(HANDOFF_LAYOUT_ipp_top)/ipp_top.def $(HANDOFF_CORNERS:%=$(HANDOFF_LAYOUT_ipp_slice)/ipp_slice_%.lib)
 	mkdir -p $(@D)
 	lef=$(abspath $(@D))/ipp_top.lef; \
@@ -61,7 +62,7 @@ $(HANDOFF_TOP_VIEWS) &: flow/write_block_views.tcl constraints/ipp_top/flow.sdc 
 	  name=$${corner%%:*}; \
 	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_block_views.tcl RUN_LOG_NAME_STEM=block_views_$$name \
 	    CORNER=$${corner##*:} CORNERS= ADDITIONAL_LIBS=$(HANDOFF_LAYOUT_ipp_slice)/ipp_slice_$$name.lib \
-	    VIEW_CORNER=$$name VIEW_SDC=$(abspath $(FLOW_SDC)) VIEW_LEF=$$lef VIEW_OUT=$(abspath $(@D))/ipp_top_$$name.lib \
+	    VIEW_CORNER=$$name VIEW_SDC=$(abspath $(HANDOFF_CONSTRAINTS)/ipp_top/flow.sdc) VIEW_LEF=$$lef VIEW_OUT=$(abspath $(@D))/ipp_top_$$name.lib \
 	    > /dev/null || { tail -20 $(HANDOFF_LOGS)/block_views_$$name.log; exit 1; }; \
 	  grep '^views:' $(HANDOFF_LOGS)/block_views_$$name.log; lef=; \
 	done

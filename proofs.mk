@@ -6,6 +6,7 @@ PROOF_BUILD ?= build/proofs
 PROOF_THREADS = 4
 PROOF_TOP ?= build/ipp_top/eco
 PROOF_SLICE ?= $(SLICE_VIEWS_DIR)
+PROOF_SDC_FILE ?= constraints/ipp_top/shift.sdc
 # The inputs are only read: none of them is named as a prerequisite, because
 # the main Makefile has rules that would rebuild a layout to make them
 PROOF_INPUTS = $(PROOF_TOP)/ipp_top.v $(PROOF_TOP)/ipp_top.spef \
@@ -18,7 +19,7 @@ proof_inputs = for file in $(PROOF_INPUTS); do \
 define shift_hold_paths
 	mkdir -p $(dir $(4))
 	PLATFORM_DIR=$(PLATFORM_DIR) PROOF_CORNER=$(3) PROOF_NETLIST=$(1) PROOF_SPEF=$(2) \
-	  PROOF_SLICE_DIR=$(PROOF_SLICE) PROOF_SDC=constraints/ipp_top/shift.sdc PROOF_OUT=$(4) \
+	  PROOF_SLICE_DIR=$(PROOF_SLICE) PROOF_SDC=$(PROOF_SDC_FILE) PROOF_OUT=$(4) \
 	  $(PNR_EXE) -exit -threads $(PROOF_THREADS) flow/shift_hold_proof.tcl > $(4:.txt=.log) 2>&1 \
 	  || { tail -20 $(4:.txt=.log); exit 1; }
 	grep '^proof: ' $(4:.txt=.log)
