@@ -339,55 +339,63 @@ ci:
 	signoff run signoff/ipp_top_compact.toml --early build/ipp_top_compact/synth/ipp_top.v --out $(SIGNOFF_CI)/ipp_top_compact.early
 
 # Every level from a clean checkout to GDS, then sign-off and the project's own
-# checks of what sign-off does not measure. Two chains run side by side: the
-# first die's releases (1.0, then the release 1.1 ECO on its layouts and the
-# release 1.2 metal-only ECO on those) and the release 2.0 derivative. Their
-# whole sign-off runs take turns through a lock. The derivative's netlist
-# simulations come last, because their refused run reads release 1.1's
-# slice. SIGNOFF_ARGS may add --release or the cores (-j).
+# checks of what sign-off does not measure. Three chains run side by side, the
+# 1.2 GHz grade's first: the grade (release 2.1), the first die's releases
+# (1.0, then the release 1.1 ECO on its layouts and the release 1.2
+# metal-only ECO on those) and the release 2.0 derivative. Their whole
+# sign-off runs take turns through a lock, and each step's start and end go
+# to its chain's log. The netlist simulations of release 2.0 and 2.1 come
+# last, because their refused run reads release 1.1's slice. SIGNOFF_ARGS may
+# add --release or the cores (-j).
 SIGNOFF_ARGS ?=
 SIGNOFF_CHAINS = build/signoff-chains
+SIGNOFF_CHAIN_NAMES = fast first compact
 SIGNOFF_RUN = flock $(SIGNOFF_CHAINS)/signoff.lock signoff run
+step = echo "step: start $$(date -u +%FT%TZ) $(1)"; $(1); status=$$?; \
+  echo "step: end $$(date -u +%FT%TZ) status $$status $(1)"; exit $$status
 signoff:
 	rm -rf $(SIGNOFF_CHAINS) && mkdir -p $(SIGNOFF_CHAINS)
-	for chain in first compact; do \
+	for chain in $(SIGNOFF_CHAIN_NAMES); do \
 	  ( $(MAKE) --no-print-directory signoff-$$chain > $(SIGNOFF_CHAINS)/$$chain.log 2>&1; \
 	    echo $$? > $(SIGNOFF_CHAINS)/$$chain.status ) & \
+	  sleep 1; \
 	done; wait
-	@status=0; for chain in first compact; do \
+	@status=0; for chain in $(SIGNOFF_CHAIN_NAMES); do \
 	  grep -h '^SIGNOFF' $(SIGNOFF_CHAINS)/$$chain.log; \
 	  if [ "$$(cat $(SIGNOFF_CHAINS)/$$chain.status)" != 0 ]; then \
 	    echo "signoff: the $$chain chain failed ($(SIGNOFF_CHAINS)/$$chain.log):"; tail -20 $(SIGNOFF_CHAINS)/$$chain.log; status=1; fi; \
 	done; exit $$status
-	$(MAKE) sim-compact
+	@$(call step,$(MAKE) sim-compact)
+	@$(call step,$(MAKE) sim-fast)
 
 signoff-first:
-	$(MAKE) LEVEL=ipp_slice final views
-	$(MAKE) LEVEL=ipp_top eco
-	$(SIGNOFF_RUN) signoff/ipp_slice.toml $(SIGNOFF_ARGS)
-	$(SIGNOFF_RUN) signoff/ipp_top.toml $(SIGNOFF_ARGS)
-	$(MAKE) flat
-	$(MAKE) checks checks-cases sim-all shift-hold-proof shift-hold-proof-bad handoff-cases drop-maps
-	$(MAKE) release-1.0-check
-	$(MAKE) eco-all
-	$(SIGNOFF_RUN) signoff/ipp_slice_srcmac.toml $(SIGNOFF_ARGS)
-	$(SIGNOFF_RUN) signoff/ipp_top_srcmac.toml $(SIGNOFF_ARGS)
-	$(MAKE) flat-srcmac checks-srcmac checks-srcmac-cases sim-srcmac proofs-srcmac
-	$(MAKE) release-1.1-check
-	$(MAKE) srcfirst-all
-	$(MAKE) release-1.2-check
-	$(SIGNOFF_RUN) signoff/ipp_slice_srcfirst.toml $(SIGNOFF_ARGS)
-	$(SIGNOFF_RUN) signoff/ipp_top_srcfirst.toml $(SIGNOFF_ARGS)
-	$(MAKE) flat-srcfirst checks-srcfirst checks-srcfirst-cases sim-srcfirst proofs-srcfirst check-inputs srcfirst-cases
+	@$(call step,$(MAKE) LEVEL=ipp_slice final views)
+	@$(call step,$(MAKE) LEVEL=ipp_top eco)
+	@$(call step,$(SIGNOFF_RUN) signoff/ipp_slice.toml $(SIGNOFF_ARGS))
+	@$(call step,$(SIGNOFF_RUN) signoff/ipp_top.toml $(SIGNOFF_ARGS))
+	@$(call step,$(MAKE) flat)
+	@$(call step,$(MAKE) checks checks-cases sim-all shift-hold-proof shift-hold-proof-bad handoff-cases drop-maps)
+	@$(call step,$(MAKE) release-1.0-check)
+	@$(call step,$(MAKE) eco-all)
+	@$(call step,$(SIGNOFF_RUN) signoff/ipp_slice_srcmac.toml $(SIGNOFF_ARGS))
+	@$(call step,$(SIGNOFF_RUN) signoff/ipp_top_srcmac.toml $(SIGNOFF_ARGS))
+	@$(call step,$(MAKE) flat-srcmac checks-srcmac checks-srcmac-cases sim-srcmac proofs-srcmac)
+	@$(call step,$(MAKE) release-1.1-check)
+	@$(call step,$(MAKE) srcfirst-all)
+	@$(call step,$(MAKE) release-1.2-check)
+	@$(call step,$(SIGNOFF_RUN) signoff/ipp_slice_srcfirst.toml $(SIGNOFF_ARGS))
+	@$(call step,$(SIGNOFF_RUN) signoff/ipp_top_srcfirst.toml $(SIGNOFF_ARGS))
+	@$(call step,$(MAKE) flat-srcfirst checks-srcfirst checks-srcfirst-cases sim-srcfirst proofs-srcfirst check-inputs srcfirst-cases)
 
 signoff-compact:
-	$(MAKE) compact-sources
-	$(MAKE) LEVEL=ipp_slice VARIANT=compact final views
-	$(MAKE) LEVEL=ipp_top VARIANT=compact eco
-	$(SIGNOFF_RUN) signoff/ipp_slice_compact.toml $(SIGNOFF_ARGS)
-	$(SIGNOFF_RUN) signoff/ipp_top_compact.toml $(SIGNOFF_ARGS)
-	$(MAKE) flat-compact
-	$(MAKE) checks-compact checks-compact-cases proofs-compact handoff-compact
+	@$(call step,$(MAKE) compact-sources)
+	@$(call step,$(MAKE) LEVEL=ipp_slice VARIANT=compact final views)
+	@$(call step,$(MAKE) LEVEL=ipp_top VARIANT=compact eco)
+	@$(call step,$(MAKE) release-2.0-check)
+	@$(call step,$(SIGNOFF_RUN) signoff/ipp_slice_compact.toml $(SIGNOFF_ARGS))
+	@$(call step,$(SIGNOFF_RUN) signoff/ipp_top_compact.toml $(SIGNOFF_ARGS))
+	@$(call step,$(MAKE) flat-compact)
+	@$(call step,$(MAKE) checks-compact checks-compact-cases proofs-compact handoff-compact)
 
 # Release 1.2's netlists, DEF, SPEF, slice LEF and Liberty must rebuild byte
 # for byte. runs/release-1.2.sha256 holds their checksums, written by

@@ -17,6 +17,11 @@ VARIANT_FLOORPLAN = $(CP_FLOORPLAN_$(LEVEL))
 VARIANT_FLOORPLAN_VALUES = $(if $(filter ipp_slice,$(LEVEL)),"$(CP_SLICE_DIE)")
 CONSTRAINTS_DIR = constraints/fast/$(LEVEL)
 FLAT_ROOT = $(FT_FLAT_ROOT)
+# The top's session reads the slices' port paths from their timing views,
+# which on the first layouts at 833 ps read up to 40 ps better than flat
+# timing of both levels (dsc_data[75] into slice 0: +13.9 ps there, -26.2 ps
+# flat), so its ECO repairs setup to a margin that covers that
+override ECO_SETUP_MARGIN = 40
 endif
 
 .PHONY: fast-sources release-2.0-check fast-flat-root
@@ -40,11 +45,12 @@ fast-sources: $(FT_DESIGNS)
 
 # Flat timing reads the top's constraints from constraints/ipp_top below its
 # working folder, so the grade runs it from a folder whose
-# constraints/ipp_top is the grade's own
+# constraints/ipp_top is the grade's own and whose flow is the project's
 FT_FLAT_ROOT = $(CURDIR)/$(FT_DIR)/flat-root
 fast-flat-root:
 	mkdir -p $(FT_FLAT_ROOT)/constraints
 	ln -sfn $(CURDIR)/constraints/fast/ipp_top $(FT_FLAT_ROOT)/constraints/ipp_top
+	ln -sfn $(CURDIR)/flow $(FT_FLAT_ROOT)/flow
 
 # The top's ECO times both levels flat first
 build/ipp_top_fast/eco/ipp_top.def: | fast-flat-root
@@ -72,3 +78,17 @@ fast-trial-level:
 	python3 scripts/count_cells.py $(BUILD)/place/$(LEVEL).def --slvt-limit 28 | tee $(FT_TRIAL)/$(LEVEL).cells.txt
 	python3 scripts/trial_summary.py $(FT_TRIAL)/$(LEVEL).endpoints.txt --steps 0 25 50 $(FT_TRIAL_SLACK) --worst 20 \
 	  | tee $(FT_TRIAL)/$(LEVEL).summary.txt
+
+include fast_checks.mk
+
+# The grade's chain of the release run: its layouts, whole sign-off runs and
+# the project's checks
+.PHONY: signoff-fast
+signoff-fast:
+	@$(call step,$(MAKE) fast-sources)
+	@$(call step,$(MAKE) LEVEL=ipp_slice VARIANT=fast final views)
+	@$(call step,$(MAKE) LEVEL=ipp_top VARIANT=fast eco)
+	@$(call step,$(SIGNOFF_RUN) signoff/ipp_slice_fast.toml $(SIGNOFF_ARGS))
+	@$(call step,$(SIGNOFF_RUN) signoff/ipp_top_fast.toml $(SIGNOFF_ARGS))
+	@$(call step,$(MAKE) flat-fast)
+	@$(call step,$(MAKE) checks-fast checks-fast-cases proofs-fast handoff-fast)
