@@ -7,6 +7,8 @@
 
 SIM_BUILD ?= build/sim
 SIM_SEEDS ?= 1 2 3 4
+# Core clock of the top bench's netlist runs
+SIM_PERIOD_NS ?= 0.909
 
 SIM_RTL = rtl/ipp_pkg.sv $(filter-out rtl/ipp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MACROS = $(sort $(wildcard sim/macros/*.v))
@@ -148,7 +150,7 @@ sim_path = $(if $(SIM_BENCH_DIR),$(abspath $(1)),$(1))
 # The top bench on netlists: $(1) slice, $(2) top, $(3) test
 top_bench_run = $(SIM_NETLIST_OPTIONS) -Itb -DTAP_DUT=ipp_top_tb.dut $(call sim_path,$(SIM_CELLS) $(SIM_MACROS) $(1) \
   $(2)) tb/ipp_top_harness.sv tb/ipp_top_tb.sv $(call sim_path,$(TAP_START)) --top ipp_top_tb --top ipp_tap_start \
-  --seed 1 +period_ns=0.909 +test=$(3)
+  --seed 1 +period_ns=$(SIM_PERIOD_NS) +test=$(3)
 
 # MBIST on the top netlist, with no fault and then with a stuck bit in one
 # macro of each shape
@@ -240,3 +242,104 @@ $(COUNTERS_LATE): rtl/ipp_event_counters.sv
 
 sim-counters-late-carry: $(COUNTERS_LATE)
 	$(call sim_refuse,$(filter-out rtl/ipp_event_counters.sv,$(SIM_RTL)) $(COUNTERS_LATE) $(COUNTERS_RUN),$(SIM_BUILD)/counters/late_carry.log)
+
+# Routed 64-byte traffic at the 1.2 GHz grade's period
+#
+# Release 1.2's function with the core clock at 833 ps, where one 64-byte
+# packet arrives every 252/125 cycles and a slice takes 0.992 passes a cycle.
+# The bad case offers the 1.1 GHz grade's rate, one packet every 231/125
+# cycles, which no slice holds, and must measure under 99.9%. The netlist runs
+# take the grade's final netlists from ROUTED64_SLICE_NETLIST and
+# ROUTED64_TOP_NETLIST, and write a VCD of each level's window into
+# ROUTED64_VCD_DIR where it is given.
+ROUTED64_BUILD = build/sim-routed64
+ROUTED64_SOURCES = build/srcfirst/src
+ROUTED64_THREADS ?= 3
+ROUTED64_OPTIONS = --timescale 1ns/1ps --seed 1 --threads $(ROUTED64_THREADS) --build-threads $(ROUTED64_THREADS) \
+  +period_ns=0.833
+ROUTED64_RATE = +rate_numerator=252 +rate_denominator=125
+ROUTED64_BAD_RATE = +rate_numerator=231 +rate_denominator=125 +bad_case
+ROUTED64_BENCH = $(addprefix tests/sim/routed64/ipp_routed64_,pkg.sv lane.sv)
+ROUTED64_SLICE_BENCH = $(ROUTED64_BENCH) tests/sim/routed64/ipp_routed64_slice_tb.sv --top ipp_routed64_slice_tb
+ROUTED64_TOP_BENCH = $(ROUTED64_BENCH) tests/sim/routed64/ipp_routed64_top_tb.sv --top ipp_routed64_top_tb
+
+# The patched RTL, its package first, listed by the shell once srcfirst-sources has written it
+ROUTED64_RTL = $(ROUTED64_SOURCES)/rtl/ipp_pkg.sv $$(ls $(ROUTED64_SOURCES)/rtl/*.sv | grep -v /ipp_pkg.sv) \
+  $(ROUTED64_SOURCES)/sim/macros/*.v $(ROUTED64_SOURCES)/sim/cells/*.v
+
+ROUTED64_SLICE_NETLIST ?=
+ROUTED64_TOP_NETLIST ?=
+ROUTED64_VCD_DIR ?=
+ROUTED64_CELLS = $(ROUTED64_BUILD)/cells/asap7_cells.v
+ROUTED64_NETLIST = -nospecify $(ROUTED64_CELLS) $(SIM_MACROS)
+routed64_vcd = $(if $(ROUTED64_VCD_DIR),+vcd=$(ROUTED64_VCD_DIR)/$(1).vcd)
+routed64_vcd_clear = $(if $(ROUTED64_VCD_DIR),rm -f $(ROUTED64_VCD_DIR)/$(1).vcd)
+routed64_vcd_check = $(if $(ROUTED64_VCD_DIR),@test -s $(ROUTED64_VCD_DIR)/$(1).vcd || \
+  { echo "  FAIL: no VCD in $(ROUTED64_VCD_DIR)/$(1).vcd"; exit 1; })
+
+# Run the simulator with $(1) into log $(2) and pass on ROUTED64 PASS with a
+# figure that reaches 99.9 ($(3) = reach) or stays under it ($(3) = under)
+define routed64_judge
+	@mkdir -p $(dir $(2))
+	@echo "sim: $(2)"
+	@start=$$(date +%s%N); $(SIM_EXE) sim $(1) > $(2) 2>&1; status=$$?; \
+	  echo "wall time $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(2); \
+	  verdict=$$(grep -E '^ROUTED64 (PASS|FAIL)' $(2) | tail -1); \
+	  figure=$$(awk '$$1 == "FIGURE" && $$2 == "routed64_line_rate_pct" {value = $$3} END {print value}' $(2)); \
+	  grep -E '^FIGURE routed64_slice' $(2) | sed 's/^/  /'; \
+	  echo "  $${verdict:-no verdict}, routed64_line_rate_pct $${figure:-missing}, $$(tail -1 $(2))"; \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "ROUTED64 PASS" ]; then echo "  FAIL: exit $$status"; exit 1; fi; \
+	  if ! echo "$$figure" | grep -Eq '^[0-9]+(\.[0-9]+)?$$'; then echo "  FAIL: no figure"; exit 1; fi; \
+	  reached=$$(awk -v figure=$$figure 'BEGIN {print (figure >= 99.9) ? "yes" : "no"}'); \
+	  case "$(3):$$reached" in \
+	    reach:yes) echo "  pass: at least 99.9";; \
+	    under:no) echo "  pass: under 99.9, as the bad case must be";; \
+	    reach:no) echo "  FAIL: under 99.9"; exit 1;; \
+	    *) echo "  FAIL: the bad case reached 99.9"; exit 1;; \
+	  esac
+endef
+
+.PHONY: sim-routed64-rtl sim-routed64-rtl-slice sim-routed64-rtl-top sim-routed64-bad sim-routed64-bad-slice \
+  sim-routed64-bad-top sim-routed64-netlist sim-routed64-netlist-slice sim-routed64-netlist-top \
+  sim-routed64-netlist-inputs
+
+sim-routed64-rtl: sim-routed64-rtl-slice sim-routed64-rtl-top
+
+sim-routed64-rtl-slice: srcfirst-sources
+	$(call routed64_judge,$(ROUTED64_OPTIONS) $(ROUTED64_RTL) $(ROUTED64_SLICE_BENCH) $(ROUTED64_RATE),$(ROUTED64_BUILD)/rtl/slice.log,reach)
+
+sim-routed64-rtl-top: srcfirst-sources
+	$(call routed64_judge,$(ROUTED64_OPTIONS) $(ROUTED64_RTL) $(ROUTED64_TOP_BENCH) $(ROUTED64_RATE),$(ROUTED64_BUILD)/rtl/top.log,reach)
+
+sim-routed64-bad: sim-routed64-bad-slice sim-routed64-bad-top
+
+sim-routed64-bad-slice: srcfirst-sources
+	$(call routed64_judge,$(ROUTED64_OPTIONS) $(ROUTED64_RTL) $(ROUTED64_SLICE_BENCH) $(ROUTED64_BAD_RATE),$(ROUTED64_BUILD)/bad/slice.log,under)
+
+sim-routed64-bad-top: srcfirst-sources
+	$(call routed64_judge,$(ROUTED64_OPTIONS) $(ROUTED64_RTL) $(ROUTED64_TOP_BENCH) $(ROUTED64_BAD_RATE),$(ROUTED64_BUILD)/bad/top.log,under)
+
+$(ROUTED64_CELLS):
+	scripts/sim_cells.sh $(dir $@)
+
+sim-routed64-netlist: sim-routed64-netlist-slice sim-routed64-netlist-top
+
+# Name both netlists and record which were simulated
+sim-routed64-netlist-inputs:
+	@test -n "$(ROUTED64_SLICE_NETLIST)" && test -n "$(ROUTED64_TOP_NETLIST)" || \
+	  { echo "sim: set ROUTED64_SLICE_NETLIST and ROUTED64_TOP_NETLIST"; exit 1; }
+	@mkdir -p $(ROUTED64_BUILD)/netlist $(ROUTED64_VCD_DIR)
+	sha256sum $(ROUTED64_SLICE_NETLIST) $(ROUTED64_TOP_NETLIST) > $(ROUTED64_BUILD)/netlist/netlists.sha256
+	@cat $(ROUTED64_BUILD)/netlist/netlists.sha256
+
+sim-routed64-netlist-slice: $(ROUTED64_CELLS) sim-routed64-netlist-inputs
+	$(call routed64_vcd_clear,ipp_slice)
+	$(call routed64_judge,$(ROUTED64_OPTIONS) $(ROUTED64_NETLIST) $(ROUTED64_SLICE_NETLIST) $(ROUTED64_SLICE_BENCH) \
+	  $(ROUTED64_RATE) $(call routed64_vcd,ipp_slice),$(ROUTED64_BUILD)/netlist/slice.log,reach)
+	$(call routed64_vcd_check,ipp_slice)
+
+sim-routed64-netlist-top: $(ROUTED64_CELLS) sim-routed64-netlist-inputs
+	$(call routed64_vcd_clear,ipp_top)
+	$(call routed64_judge,$(ROUTED64_OPTIONS) $(ROUTED64_NETLIST) $(ROUTED64_SLICE_NETLIST) $(ROUTED64_TOP_NETLIST) \
+	  $(ROUTED64_TOP_BENCH) $(ROUTED64_RATE) $(call routed64_vcd,ipp_top),$(ROUTED64_BUILD)/netlist/top.log,reach)
+	$(call routed64_vcd_check,ipp_top)
