@@ -194,15 +194,16 @@ ECO_HOLD_MARGIN = 10
 ECO_SETUP_MARGIN = 10
 ECO_SHIFT_HOLD_MARGIN = 15
 ECO_RESULTS = $(BUILD_DIR)/orfs/results/asap7/$(LEVEL)/eco
+ECO_SCRIPT ?= flow/$(LEVEL)/eco.tcl
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
-	@$(STAMP) $@ --files $(STAMPS)/final.sha $(wildcard flow/$(LEVEL)/eco*.tcl) flow/flat_timing.tcl \
+	@$(STAMP) $@ --files $(STAMPS)/final.sha $(wildcard flow/$(LEVEL)/eco*.tcl $(if $(VARIANT),$(addsuffix /eco*.tcl,$(VARIANT_DIRS)))) flow/flat_timing.tcl \
 	  $(SLICE_VIEWS_DIR)/ipp_slice.v $(SLICE_VIEWS_DIR)/ipp_slice.spef --values "$(ECO_HOLD_MARGIN)" "$(ECO_SETUP_MARGIN)" "$(ECO_SHIFT_HOLD_MARGIN)"
 
 $(BUILD)/eco/$(LEVEL).def: $(STAMPS)/eco.sha $(BUILD)/final/$(LEVEL).def
 	rm -rf $(BUILD)/eco $(ECO_RESULTS) && mkdir -p $(BUILD)/eco $(ECO_RESULTS)
 	$(call flat_run,$(BUILD)/final,$(BUILD)/eco/flat)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FLAT_DIR=$(BUILD_DIR)/eco/flat > $(BUILD)/eco/eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	touch $(ECO_RESULTS)/eco_none.sdc
@@ -314,9 +315,11 @@ equiv: $(BUILD)/place/$(LEVEL).def
 # release 1.2 checks, the
 # slice through placement with its checks and equivalence, and the early
 # sign-off of each level (the slice placed, the top synthesized), for the
-# first die and for the release 2.0 derivative, whose floorplan checks and
-# their bad cases run too. The derivative's design and benches are release
-# 1.2's, which the runs above cover.
+# first die, the release 2.0 derivative and the 1.2 GHz grade, and the
+# derivative's floorplan checks and their bad cases. The derivative's design
+# and benches are release 1.2's, which the runs above cover. The grade's
+# benches run at 833 ps only in its whole sign-off runs; CI adds its routed
+# 64-byte stream at its rate and, as the bad case, at the 1.1 GHz rate.
 SIGNOFF_CI = build/signoff-ci
 ci:
 	signoff run signoff/ipp_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_slice
@@ -337,6 +340,12 @@ ci:
 	signoff run signoff/ipp_slice_compact.toml --early build/ipp_slice_compact/place/ipp_slice.def --out $(SIGNOFF_CI)/ipp_slice_compact.early
 	$(MAKE) LEVEL=ipp_top VARIANT=compact synth
 	signoff run signoff/ipp_top_compact.toml --early build/ipp_top_compact/synth/ipp_top.v --out $(SIGNOFF_CI)/ipp_top_compact.early
+	$(MAKE) fast-sources
+	$(MAKE) LEVEL=ipp_slice VARIANT=fast place check equiv
+	signoff run signoff/ipp_slice_fast.toml --early build/ipp_slice_fast/place/ipp_slice.def --out $(SIGNOFF_CI)/ipp_slice_fast.early
+	$(MAKE) LEVEL=ipp_top VARIANT=fast synth
+	signoff run signoff/ipp_top_fast.toml --early build/ipp_top_fast/synth/ipp_top.v --out $(SIGNOFF_CI)/ipp_top_fast.early
+	$(MAKE) sim-routed64-rtl sim-routed64-bad
 
 # Every level from a clean checkout to GDS, then sign-off and the project's own
 # checks of what sign-off does not measure. Three chains run side by side, the

@@ -9,9 +9,9 @@ FT_PERIOD_NS = $(shell python3 -c "print($(FT_PERIOD_PS) / 1000)")
 # constraints, and settings in flow/fast/LEVEL over release 2.0's
 ifeq ($(VARIANT),fast)
 VARIANT_SOURCES = $(addprefix $(CP_SRC)/,$(shell cd $(CP_SRC) 2>/dev/null && python3 $(CURDIR)/scripts/design_files.py $(LEVEL)))
-VARIANT_DIRS = flow/compact/$(LEVEL) $(VARIANT_DIR)
+VARIANT_DIRS = flow/compact/$(LEVEL) flow/fast $(VARIANT_DIR)
 VARIANT_FLOORPLAN_INPUTS = $(FLOW_CONFIG) flow/compact/$(LEVEL)/config.mk $(CP_FLOORPLAN_INPUTS_$(LEVEL)) \
-  $(filter-out $(foreach dir,$(VARIANT_DIRS),$(foreach stage,place cts route final eco report write trace,$(dir)/$(stage)%)),\
+  $(filter-out $(foreach dir,$(VARIANT_DIRS),$(foreach stage,place cts route final eco report write trace trial,$(dir)/$(stage)%)),\
   $(wildcard $(addsuffix /*.tcl,$(VARIANT_DIRS))))
 VARIANT_FLOORPLAN = $(CP_FLOORPLAN_$(LEVEL))
 VARIANT_FLOORPLAN_VALUES = $(if $(filter ipp_slice,$(LEVEL)),"$(CP_SLICE_DIE)")
@@ -22,6 +22,9 @@ FLAT_ROOT = $(FT_FLAT_ROOT)
 # timing of both levels (dsc_data[75] into slice 0: +13.9 ps there, -26.2 ps
 # flat), so its ECO repairs setup to a margin that covers that
 override ECO_SETUP_MARGIN = 40
+ECO_SCRIPT = flow/fast/$(LEVEL)/eco.tcl
+# Release 2.0's stage check, which knows its spare flops
+CHECK_STAGE_TCL = flow/compact/check_stage.tcl
 endif
 
 .PHONY: fast-sources release-2.0-check fast-flat-root
@@ -92,3 +95,4 @@ signoff-fast:
 	@$(call step,$(SIGNOFF_RUN) signoff/ipp_top_fast.toml $(SIGNOFF_ARGS))
 	@$(call step,$(MAKE) flat-fast)
 	@$(call step,$(MAKE) checks-fast checks-fast-cases proofs-fast handoff-fast)
+include fast_trace.mk

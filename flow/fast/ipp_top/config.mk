@@ -10,6 +10,10 @@ export SLICE_LEF ?= $(firstword $(wildcard $(abspath $(SLICE_VIEWS_DIR))/ipp_sli
 # Release 2.0's die, bumps, grid, trunk and spares
 include $(FAST_DIR)/../../compact/ipp_top/config.mk
 
+# The trunk to the slices, with the output budgets moved to sign-off's
+# reading before the tree's repair
+export POST_CTS_TCL = $(FAST_DIR)/cts_trunk_budget.tcl
+
 # Stitch each chain segment one clock net at a time, so that few scan hops
 # cross between branches of the top's tree
 export POST_GLOBAL_PLACE_TCL = $(FAST_DIR)/place_scan.tcl
