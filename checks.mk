@@ -15,6 +15,8 @@ CHECK_SLICE_LEF ?= $(firstword $(wildcard build/ipp_slice/final/ipp_slice.lef) b
 # Sign-off reports whose drops the IR budget adds
 CHECK_IR_TOP ?= build/signoff/ipp_top/report.json
 CHECK_IR_SLICE ?= build/signoff/ipp_slice/report.json
+# Powers of the workloads, where the heavier one scales the drops
+CHECK_IR_POWER ?=
 
 # The committed spine pin order must be what the final layouts give now;
 # $(1) is the committed copy. Its title names the layouts that it was
@@ -54,7 +56,7 @@ checks:
 	$(call check_run,python3 scripts/splice_sources.py $(CHECK_SOURCES) $(CHECK_COMMON) --check) \
 	$(CHECK_EXTRA) \
 	$(call check_run,python3 scripts/check_port_skew.py $(FLAT_OUT)/func.slow.port_registers.txt $(FLAT_OUT)/func.fast.port_registers.txt) \
-	$(call check_run,python3 scripts/check_ir_budget.py $(CHECK_IR_TOP) $(CHECK_IR_SLICE)) \
+	$(call check_run,python3 scripts/check_ir_budget.py $(CHECK_IR_TOP) $(CHECK_IR_SLICE) $(if $(CHECK_IR_POWER),--power $(CHECK_IR_POWER))) \
 	$(call check_run,$(spine_current)) \
 	if [ $$status -ne 0 ]; then echo "checks: FAIL"; exit 1; fi; \
 	echo "checks: PASS"

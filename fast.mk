@@ -23,6 +23,12 @@ FLAT_ROOT = $(FT_FLAT_ROOT)
 # flat), so its ECO repairs setup to a margin that covers that
 override ECO_SETUP_MARGIN = 40
 ECO_SCRIPT = flow/fast/$(LEVEL)/eco.tcl
+# Pad shift-mode hold first, so that the functional repair after it mends
+# the setup that the padding costs (hold buffers before the long wires into
+# slices 0 and 4 took 15 ps from the descriptor inputs on the third layout)
+ECO_ORDER = shift func
+# Flat timing counts the output budgets as sign-off's timer does
+FLAT_SCRIPT = flow/fast/flat_timing.tcl
 # Release 2.0's stage check, which knows its spare flops
 CHECK_STAGE_TCL = flow/compact/check_stage.tcl
 endif
@@ -83,6 +89,7 @@ fast-trial-level:
 	  | tee $(FT_TRIAL)/$(LEVEL).summary.txt
 
 include fast_checks.mk
+include fast_power.mk
 
 # The grade's chain of the release run: its layouts, whole sign-off runs and
 # the project's checks
@@ -94,5 +101,6 @@ signoff-fast:
 	@$(call step,$(SIGNOFF_RUN) signoff/ipp_slice_fast.toml $(SIGNOFF_ARGS))
 	@$(call step,$(SIGNOFF_RUN) signoff/ipp_top_fast.toml $(SIGNOFF_ARGS))
 	@$(call step,$(MAKE) flat-fast)
+	@$(call step,$(MAKE) routed64-fast power-fast)
 	@$(call step,$(MAKE) checks-fast checks-fast-cases proofs-fast handoff-fast)
 include fast_trace.mk

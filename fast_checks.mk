@@ -19,7 +19,7 @@ FT_TOP_FILES = $(addprefix $(FT_TOP_DIR)/ipp_top,.def .v .spef)
 flat-fast: fast-flat-root
 	@$(call srcmac_inputs,$(FT_SLICE_FILES) $(FT_TOP_FILES))
 	$(MAKE) --no-print-directory flat FLAT_TOP=$(abspath $(FT_TOP_DIR))/ipp_top.def \
-	  SLICE_VIEWS_DIR=$(abspath $(FT_SLICE_DIR)) FLAT_OUT=$(FT_FLAT) FLAT_ROOT=$(FT_FLAT_ROOT)
+	  SLICE_VIEWS_DIR=$(abspath $(FT_SLICE_DIR)) FLAT_OUT=$(FT_FLAT) FLAT_ROOT=$(FT_FLAT_ROOT) FLAT_SCRIPT=flow/fast/flat_timing.tcl
 	@$(call flat_verdict,$(FT_FLAT)/summary.txt)
 
 # The checks of release 2.0 on the grade's layouts, with release 2.0's
@@ -29,7 +29,7 @@ FT_OUTLINE_CHECKS = $(call check_run,python3 scripts/check_outline.py $(FT_TOP_D
   $(call check_run,python3 scripts/check_outline.py $(FT_SLICE_DIR)/ipp_slice.def --area-max $(CP_SLICE_AREA))
 FT_CHECK_SETTINGS = CHECK_SLICE=$(FT_SLICE_DIR)/ipp_slice CHECK_TOP=$(FT_TOP_DIR)/ipp_top \
   CHECK_SLICE_LEF=$(FT_SLICE_DIR)/ipp_slice.lef CHECK_SPINE_TOP=$(FT_TOP_DIR) CHECK_OUT=$(FT_CHECKS) \
-  FLAT_OUT=$(FT_FLAT) CHECK_IR_TOP=$(FT_REPORT_TOP) CHECK_IR_SLICE=$(FT_REPORT_SLICE) \
+  FLAT_OUT=$(FT_FLAT) CHECK_IR_TOP=$(FT_REPORT_TOP) CHECK_IR_SLICE=$(FT_REPORT_SLICE) CHECK_IR_POWER=$(PF_OUT)/power.json \
   CHECK_PLAN=$(FT_SLICE)/floorplan CHECK_PLACED=$(FT_SLICE)/place CHECK_FLOW_CONFIG=flow/fast/ipp_slice/config.mk \
   CHECK_SOURCES=$(FT_TOP)/floorplan/supply_sources.toml CHECK_COMMON=signoff/ipp_top_fast.common.toml \
   CHECK_SPINE_COMMITTED=doc/spine_pins_compact.txt 'CHECK_EXTRA=$$(FT_OUTLINE_CHECKS)'
@@ -40,7 +40,7 @@ checks-fast:
 # The bad cases of release 2.0's checks, and a flat summary with one
 # negative slack
 checks-fast-cases:
-	$(MAKE) --no-print-directory -k checks-cases outline-compact-cases flat-fast-cases $(FT_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory -k checks-cases outline-compact-cases flat-fast-cases power-fast-cases $(FT_CHECK_SETTINGS)
 
 flat-fast-cases:
 	@mkdir -p $(FT_CHECKS)/cases
@@ -101,6 +101,12 @@ hold-trace-fast: fast-flat-root
 	  --table $(FT_HOLD)/hold_buffers.tsv --record runs/hold-buffers-2.1.rst --release "release 2.1" \
 	  --generator "make hold-trace-fast" --late-stage "a later change" \
 	  --provenance "The stage databases are the grade's own, from the same build as its final views."
+
+# Routed 64-byte traffic at the grade's rate on its final netlists
+.PHONY: routed64-fast
+routed64-fast:
+	$(MAKE) --no-print-directory sim-routed64-netlist ROUTED64_SLICE_NETLIST=$(FT_SLICE_DIR)/ipp_slice.v \
+	  ROUTED64_TOP_NETLIST=$(FT_TOP_DIR)/ipp_top.v
 
 # The spine pin order of the grade, which must equal release 2.0's
 spine-pins-fast:
