@@ -195,21 +195,30 @@ ECO_SETUP_MARGIN = 10
 ECO_SHIFT_HOLD_MARGIN = 15
 ECO_RESULTS = $(BUILD_DIR)/orfs/results/asap7/$(LEVEL)/eco
 ECO_SCRIPT ?= flow/$(LEVEL)/eco.tcl
+ECO_ORDER ?= func shift
+define eco_step_func
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FLAT_DIR=$(BUILD_DIR)/eco/flat > $(BUILD)/eco/eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+
+endef
+define eco_step_shift
+	touch $(ECO_RESULTS)/eco_none.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift \
+	  ECO_SHIFT_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/shift.sdc ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
+	  > $(BUILD)/eco/eco_shift.log 2>&1 || { tail -20 $(BUILD)/eco/eco_shift.log; exit 1; }
+
+endef
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
 	@$(STAMP) $@ --files $(STAMPS)/final.sha $(wildcard flow/$(LEVEL)/eco*.tcl $(if $(VARIANT),$(addsuffix /eco*.tcl,$(VARIANT_DIRS)))) flow/flat_timing.tcl \
-	  $(SLICE_VIEWS_DIR)/ipp_slice.v $(SLICE_VIEWS_DIR)/ipp_slice.spef --values "$(ECO_HOLD_MARGIN)" "$(ECO_SETUP_MARGIN)" "$(ECO_SHIFT_HOLD_MARGIN)"
+	  $(filter-out flow/flat_timing.tcl,$(FLAT_SCRIPT)) $(SLICE_VIEWS_DIR)/ipp_slice.v $(SLICE_VIEWS_DIR)/ipp_slice.spef \
+	  --values "$(ECO_HOLD_MARGIN)" "$(ECO_SETUP_MARGIN)" "$(ECO_SHIFT_HOLD_MARGIN)" $(if $(subst func shift,,$(strip $(ECO_ORDER))),"$(ECO_ORDER)")
 
 $(BUILD)/eco/$(LEVEL).def: $(STAMPS)/eco.sha $(BUILD)/final/$(LEVEL).def
 	rm -rf $(BUILD)/eco $(ECO_RESULTS) && mkdir -p $(BUILD)/eco $(ECO_RESULTS)
 	$(call flat_run,$(BUILD)/final,$(BUILD)/eco/flat)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FLAT_DIR=$(BUILD_DIR)/eco/flat > $(BUILD)/eco/eco.log 2>&1 \
-	  || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
-	touch $(ECO_RESULTS)/eco_none.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift \
-	  ECO_SHIFT_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/shift.sdc ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
-	  > $(BUILD)/eco/eco_shift.log 2>&1 || { tail -20 $(BUILD)/eco/eco_shift.log; exit 1; }
+	$(foreach step,$(ECO_ORDER),$(eco_step_$(step)))
 	grep -h '^eco: ' $(BUILD)/eco/eco.log $(BUILD)/eco/eco_shift.log
 	$(ORFS_ECO) do-finish do-gds
 	$(call stage_views,6_final,$(BUILD)/eco,$(ORFS_ECO))
@@ -267,6 +276,8 @@ image: $(BUILD)/$(IMAGE_FROM)/$(LEVEL).def
 	$(IMAGE_SETTINGS_$(LEVEL)) IMAGE_LEFS="$(LEFS) $(IMAGE_LEFS_$(LEVEL))" IMAGE_DEF=$< IMAGE_PNG=$(IMAGE_PNG) \
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py
 
+FLAT_SCRIPT ?= flow/flat_timing.tcl
+
 # Flat timing of both routed levels, a session for each mode and corner:
 # $(1) the top's folder of views, $(2) the output folder
 define flat_run
@@ -275,7 +286,7 @@ define flat_run
 	  log=$(2)/$$mode.$$corner.log; \
 	  ( $(if $(FLAT_ROOT),cd $(FLAT_ROOT) &&) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    FLAT_OUT=$(abspath $(2)) FLAT_TOP_DIR=$(abspath $(1)) FLAT_SLICE_DIR=$(abspath $(SLICE_VIEWS_DIR)) \
-	    $(PNR_EXE) -exit -threads $(NUM_CORES) $(CURDIR)/flow/flat_timing.tcl ) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    $(PNR_EXE) -exit -threads $(NUM_CORES) $(CURDIR)/$(FLAT_SCRIPT) ) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -q '^flat: .* setup WNS' $$log || { echo "flat: no summary in $$log"; exit 1; }; \
 	  grep '^flat: .* setup WNS' $$log | tail -1 | tee -a $(2)/summary.txt; \
 	done; done
