@@ -39,6 +39,26 @@ ipp_slice_compact,setup_slack_ns,0.012391
 ipp_slice_compact,synth_cells,9863
 ipp_slice_compact,timed_endpoints,36416
 ipp_slice_compact,wire_length_um,89629.1
+ipp_slice_fast,bench_bridged64_line_rate_pct,100
+ipp_slice_fast,bench_bridged_latency_cycles,12
+ipp_slice_fast,bench_mbist_window_end_ns,2919.25
+ipp_slice_fast,bench_mbist_window_start_ns,100.377
+ipp_slice_fast,bench_routed80_line_rate_pct,100
+ipp_slice_fast,bench_routed_latency_cycles,22
+ipp_slice_fast,bench_traffic_end_ns,3977.2
+ipp_slice_fast,bench_traffic_start_ns,295.3
+ipp_slice_fast,cell_area_um2,2408.43
+ipp_slice_fast,core_area_um2,3798.82
+ipp_slice_fast,die_area_um2,8448
+ipp_slice_fast,excepted_endpoints,0
+ipp_slice_fast,exceptions,8
+ipp_slice_fast,hold_slack_ns,0.012702
+ipp_slice_fast,period_ns,0.833
+ipp_slice_fast,power_mw,36.0073
+ipp_slice_fast,setup_slack_ns,0.013982
+ipp_slice_fast,synth_cells,9907
+ipp_slice_fast,timed_endpoints,36416
+ipp_slice_fast,wire_length_um,88090.3
 ipp_slice_srcfirst,bench_bridged64_line_rate_pct,100
 ipp_slice_srcfirst,bench_bridged_latency_cycles,12
 ipp_slice_srcfirst,bench_mbist_window_end_ns,3185.59
