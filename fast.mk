@@ -101,6 +101,6 @@ signoff-fast:
 	@$(call step,$(SIGNOFF_RUN) signoff/ipp_slice_fast.toml $(SIGNOFF_ARGS))
 	@$(call step,$(SIGNOFF_RUN) signoff/ipp_top_fast.toml $(SIGNOFF_ARGS))
 	@$(call step,$(MAKE) flat-fast)
-	@$(call step,$(MAKE) routed64-fast power-fast)
+	@$(call step,$(MAKE) far-ports-fast routed64-fast power-fast)
 	@$(call step,$(MAKE) checks-fast checks-fast-cases proofs-fast handoff-fast)
 include fast_trace.mk

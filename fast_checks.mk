@@ -102,6 +102,20 @@ hold-trace-fast: fast-flat-root
 	  --generator "make hold-trace-fast" --late-stage "a later change" \
 	  --provenance "The stage databases are the grade's own, from the same build as its final views."
 
+# The far port paths of slices 3 and 7, flat in the functional mode at both
+# corners
+.PHONY: far-ports-fast
+far-ports-fast: fast-flat-root
+	@$(call srcmac_inputs,$(FT_SLICE_FILES) $(FT_TOP_FILES))
+	@mkdir -p $(FT_FLAT)/far; for corner in slow fast; do \
+	  log=$(CURDIR)/$(FT_FLAT)/far/far_ports.$$corner.log; \
+	  ( cd $(FT_FLAT_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=func FLAT_CORNER=$$corner \
+	    FLAT_OUT=$(CURDIR)/$(FT_FLAT)/far FLAT_TOP_DIR=$(abspath $(FT_TOP_DIR)) FLAT_SLICE_DIR=$(abspath $(FT_SLICE_DIR)) \
+	    $(PNR_EXE) -exit -threads 4 $(CURDIR)/flow/fast/far_ports.tcl ) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  test "$$(grep -c '^far: ' $$log)" = 4 || { echo "far: FAIL, no figures in $$log"; exit 1; }; \
+	  grep '^far: ' $$log | sed "s/^far: /far: $$corner /"; \
+	done
+
 # Routed 64-byte traffic at the grade's rate on its final netlists
 .PHONY: routed64-fast
 routed64-fast:
