@@ -427,7 +427,14 @@ power-up, since sign-off takes at most twelve runs.
        sign-off's.
      - ``signoff run signoff/ipp_top_fast.toml --only bench,goals`` on the
        trial netlists, the project's 64-byte run and its bad case, and the
-       drop check's log naming its workload. Not yet run.
+       drop check's log naming its workload. The bench ran at 833 ps and
+       passed 16 of 17 runs: ``resets`` fails on the bench's own window
+       check, which signoff/pending lists (runs/fast-trial.rst). The 64-byte
+       stream reads 100.000% on the RTL and the final netlists at both
+       levels and 92.400% at the 1.1 GHz rate (``make sim-routed64-rtl
+       sim-routed64-bad routed64-fast``). The locked workload is the heavier
+       at both levels (``make power-fast``), and ``make checks-fast`` names
+       it.
    * - G2
      - The descriptor pins of ``u_slice3`` and ``u_slice7`` lie up to 377 um
        from the west edge, 264 ps of wire. Slice shares of 190 ps in and
@@ -440,7 +447,10 @@ power-up, since sign-off takes at most twelve runs.
        far paths meet by about 7 and 15 ps at the estimated wire rate.
      - the trial's placed top and the grade's flat timing, read on
        ``dsc_data`` of slices 3 and 7 and on ``dsc_ready[3]`` and
-       ``dsc_ready[7]``. Not yet run.
+       ``dsc_ready[7]``. The trial's top kept +10.9 and +17.7 ps into
+       slices 3 and 7 after a trial global route (runs/fast-trial.rst). Flat
+       timing of the fourth layouts (``make far-ports-fast``) reads +34.2
+       and +34.6 ps in and +51.9 and +48.0 ps out at SS.
    * - G3
      - ``signoff/ipp_slice.common.toml`` requires input delays of 0.732 ns
        on ``dsc_*`` and output delays of 0.782 ns on ``dsc_*`` and
@@ -457,7 +467,10 @@ power-up, since sign-off takes at most twelve runs.
        period less the uncertainty less the share.
      - ``signoff run signoff/ipp_slice_fast.toml --only timing`` on the
        routed trial slice, with the sdc item passing at 0.656 and 0.706 ns.
-       Not yet run.
+       A placed slice has no wires to extract, so the early run stood in on
+       the placed trial. Both runs passed their sdc item, and the routed
+       slice every timing item (runs/fast-trial.rst); the whole run
+       ipp_slice_fast-1 passes too.
    * - G4
      - Release 2.0's release run took 3 h 54 min for eight configurations.
        The grade adds about 48 minutes of whole runs (10.5 and 38 minutes on
@@ -469,7 +482,10 @@ power-up, since sign-off takes at most twelve runs.
        third chain, started first, slice runs may overlap a top's DRC, and
        the release record gives each step's start and end.
      - the release run of the release 2.1 commit, with its durations. Not
-       yet run.
+       yet run: the grade's top cannot pass with the release bars while the
+       locked bench's ``resets`` run fails at 833 ps. The trial measured the
+       layouts at minutes a level (runs/fast-trial.rst), and ``make
+       signoff`` runs the grade's chain first.
 
 Surviving mutants
 -----------------

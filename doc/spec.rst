@@ -1093,6 +1093,12 @@ the slice keeps up. At 1.1 GHz it lasts 1.848 cycles and offers 1.082 passes
 a cycle, which the slice cannot take. No stage moves, so a bridged decision
 still takes 12 cycles at the slice and 13 at the top, and a routed one 22 and
 23. The locked benches' arrival rates are fixed in cycles and do not change.
+Their APB sequences are not: ``pclk`` stays at 10 ns, so an APB access takes
+more core cycles at 833 ps. In the top bench's ``resets`` run the locked
+update stream then reaches the slices inside the windows of the two writes
+that an APB reset interrupts, and the bench stops on its own window check,
+though every decision is right. That run fails at 833 ps until the locked
+bench or its cases change, and the grade's top stays open on it.
 
 Where the 76 ps come from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
