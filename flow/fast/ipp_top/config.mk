@@ -17,3 +17,6 @@ export POST_CTS_TCL = $(FAST_DIR)/cts_trunk_budget.tcl
 # Stitch each chain segment one clock net at a time, so that few scan hops
 # cross between branches of the top's tree
 export POST_GLOBAL_PLACE_TCL = $(FAST_DIR)/place_scan.tcl
+
+# Timing repair on the global routes, then the slew and load limits
+export POST_GLOBAL_ROUTE_TCL = $(FAST_DIR)/route_repair.tcl
