@@ -153,7 +153,8 @@ place: $(BUILD)/place/$(LEVEL).def
 
 # Clock tree
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	@$(STAMP) $@ --files $(STAMPS)/place.sha $(wildcard flow/$(LEVEL)/cts*.tcl $(if $(VARIANT),$(addsuffix /cts*.tcl,$(VARIANT_DIRS))))
+	@$(STAMP) $@ --files $(STAMPS)/place.sha $(wildcard flow/$(LEVEL)/cts*.tcl $(if $(VARIANT),$(addsuffix /cts*.tcl,$(VARIANT_DIRS)))) \
+	  $(VARIANT_CTS_INPUTS)
 
 $(BUILD)/cts/$(LEVEL).def: $(STAMPS)/cts.sha $(BUILD)/place/$(LEVEL).def
 	$(ORFS) do-cts
@@ -211,7 +212,7 @@ define eco_step_shift
 endef
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
 	@$(STAMP) $@ --files $(STAMPS)/final.sha $(wildcard flow/$(LEVEL)/eco*.tcl $(if $(VARIANT),$(addsuffix /eco*.tcl,$(VARIANT_DIRS)))) flow/flat_timing.tcl \
-	  $(filter-out flow/flat_timing.tcl,$(FLAT_SCRIPT)) $(SLICE_VIEWS_DIR)/ipp_slice.v $(SLICE_VIEWS_DIR)/ipp_slice.spef \
+	  $(filter-out flow/flat_timing.tcl,$(FLAT_SCRIPT)) $(VARIANT_CTS_INPUTS) $(SLICE_VIEWS_DIR)/ipp_slice.v $(SLICE_VIEWS_DIR)/ipp_slice.spef \
 	  --values "$(ECO_HOLD_MARGIN)" "$(ECO_SETUP_MARGIN)" "$(ECO_SHIFT_HOLD_MARGIN)" $(if $(subst func shift,,$(strip $(ECO_ORDER))),"$(ECO_ORDER)")
 
 $(BUILD)/eco/$(LEVEL).def: $(STAMPS)/eco.sha $(BUILD)/final/$(LEVEL).def

@@ -9,7 +9,9 @@ FT_PERIOD_NS = $(shell python3 -c "print($(FT_PERIOD_PS) / 1000)")
 # constraints, and settings in flow/fast/LEVEL over release 2.0's
 ifeq ($(VARIANT),fast)
 VARIANT_SOURCES = $(addprefix $(CP_SRC)/,$(shell cd $(CP_SRC) 2>/dev/null && python3 $(CURDIR)/scripts/design_files.py $(LEVEL)))
-VARIANT_DIRS = flow/compact/$(LEVEL) flow/fast $(VARIANT_DIR)
+VARIANT_DIRS = flow/compact/$(LEVEL) $(VARIANT_DIR)
+# The output budget mover that both levels' tree hooks and the top's ECO read
+VARIANT_CTS_INPUTS = flow/fast/cts_port_budget.tcl
 VARIANT_FLOORPLAN_INPUTS = $(FLOW_CONFIG) flow/compact/$(LEVEL)/config.mk $(CP_FLOORPLAN_INPUTS_$(LEVEL)) \
   $(filter-out $(foreach dir,$(VARIANT_DIRS),$(foreach stage,place cts route final eco report write trace trial,$(dir)/$(stage)%)),\
   $(wildcard $(addsuffix /*.tcl,$(VARIANT_DIRS))))
