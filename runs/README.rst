@@ -310,3 +310,51 @@ in the files named in the first column.
      - 0 beyond stock markers at every level
      - releases 1.0 to 1.2 byte for byte their checksums; flat 2.0 setup
        +27.0, hold +4.1
+   * - fast-flow-budget, release 2.0's databases read only
+     - both
+     - report-only trace of the output budgets, flow against sign-off
+     - ``dec_data[9]`` -6.9 in the flow, +23.1 at sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cause: early against late reference arrival; 20 files read, none
+       changed
+   * - fast-scan-hops, release 2.0's top and a trial tree
+     - ipp_top
+     - chain order by clock net, stitched and clocked on a trial tree
+     - n/a
+     - n/a
+     - 1 / 8 / 28 links below 0 / 10 / 15 ps without padding (stock 2 / 92
+       / 423)
+     - n/a
+     - n/a
+     - links between clock nets 1,297 to 131
+   * - fast-trial, release 2.1 at 833 ps
+     - both
+     - synthesis and placement, the top on the routed slice's views
+     - +21.3 (slice), +40.6 (top), ideal
+     - 0
+     - not judged
+     - not read
+     - not run
+     - slice 75.4% at the floorplan; SLVT 3.4% slice, 9.6% top
+   * - ipp_slice_fast-1, release 2.1 slice
+     - ipp_slice
+     - grade slice to GDS at 833 ps, whole sign-off: SIGNOFF PASS
+     - +14.0 (SS)
+     - 0
+     - +12.7 (FF)
+     - not read
+     - 0 (22,843 stock markers not judged)
+     - 8,448 um2; drop 0.174%; SLVT 1.8%
+   * - ipp_top_fast-1, release 2.1 top, fifth layout
+     - ipp_top
+     - grade top to GDS and timing ECO at 833 ps, whole sign-off: SIGNOFF
+       OPEN on the locked resets run
+     - +24.0 (func SS); flat +23.6, +4.2 in capture
+     - 0
+     - +17.1 (FF); flat +14.2
+     - not read
+     - 0 (394,261 stock markers not judged)
+     - 97,747 um2; drop 1.141% VDD, 1.338% VSS; 1,385 hold buffers

@@ -86,5 +86,10 @@ descriptor input, whose 656 ps budget leaves the slice its 150 ps share.
 
 .. image:: ipp_slice_fast.png
 
+The drop map (``make drop-maps-fast``, 1 um a pixel, VDD above VSS, scaled
+0 to 0.6%):
+
+.. image:: ipp_slice_fast-drop.png
+
 What was not checked: drc ran on 36 of the 90 windows in this run; the two
 further draws are in runs/release-2.1-drc-slice.txt where they were run.

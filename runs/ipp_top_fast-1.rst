@@ -169,6 +169,11 @@ in and +46.1 and +35.7 ps out at SS.
 
 .. image:: ipp_top_fast.png
 
+The drop map (``make drop-maps-fast``, 2 um a pixel, VDD above VSS, scaled
+0 to 1.8%):
+
+.. image:: ipp_top_fast-drop.png
+
 What was not checked: drc checks a share of the top's windows in each run;
 the further draws are listed in runs/release-2.1-drc-top.txt where they were
 run.

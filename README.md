@@ -17,7 +17,9 @@ of a port-VLAN miss, so that invalid frames are not counted as
 configuration misses, and is built in metal alone with ten of the slice's
 spares. Release 2.0 puts release 1.2's function, unchanged, on a compact
 die: a 96 x 88 um slice and a 439.884 x 222.21 um top, 21.4% less area
-than the first die, with an outline chosen by a trial of the supply grid.
+than the first die, with an outline chosen by a trial of the supply grid. Release 2.1 is a speed grade of that
+die at 1.2 GHz (833 ps), so that all-routed 64-byte traffic holds line
+rate.
 
 ![ipp_top routed: eight slices in two rows about the spine](runs/ipp_top.png)
 
@@ -39,6 +41,15 @@ its layout is release 1.1's byte for byte (runs/release-1.2.rst). Release
 1.1 is commit `83afa83` (runs/release-1.1.rst) and release 1.0 commit
 `54fe74b` (runs/release-1.0.rst). Figures below name the run that gave
 them. See "Closed and open" below.
+
+**Release 2.1 (1.2 GHz) is not signed off.** Its layouts meet 833 ps at
+both levels and flat in all four modes, and its slice is SIGNOFF PASS
+(ipp_slice_fast-1). Its top is SIGNOFF OPEN (ipp_top_fast-1): the locked
+top bench's `resets` run stops at 833 ps on the bench's own window check,
+and the gate-level, coverage and mutant items that run it stop with it
+(signoff/pending). No release run was made. Its figures are from commit
+`f6257b3`'s layouts, and `make ci` passed from a clean clone of `90111b8`
+with an empty HOME in 28 min 58 s.
 
 ## Release 1.1
 
@@ -157,6 +168,83 @@ top-to-top paths and 25 on output-port paths. 1,276 came from the ECO's
 shift-mode session and 1,897 from repair at global route. Flat timing needs
 536 of them at 0 ps and 1,269 with a 10 ps margin; none was removed.
 
+## Release 2.1
+
+Release 2.1 is a speed grade of release 2.0: the same function on the same
+die with the core clock at 833 ps (1.2 GHz), so that all-routed 64-byte
+traffic, one packet every 252/125 cycles, holds line rate (doc/spec.rst,
+section Release 2.1; review rows G1 to G4). Its settings sit in `flow/fast/`
+over release 2.0's, its constraints in `constraints/fast/`, its rules in
+`fast.mk`, `fast_checks.mk`, `fast_power.mk` and `fast_trace.mk`, and its
+configurations are `signoff/ipp_slice_fast.toml` and
+`signoff/ipp_top_fast.toml`. Release 2.0's files keep their checksums
+(`make release-2.0-check`, runs/release-2.0.sha256).
+
+A trial placed both levels at 833 ps before anything was routed
+(runs/fast-trial.rst): no endpoint failed, the slice had no register path
+within 76 ps of failing and the top's closest kept +40.6 ps, so the RTL is
+release 1.2's. Three levers closed timing, each from the paths of the
+layout before (runs/ipp_top_fast-1.rst):
+
+- The flow read every output budget about 30 ps (slice) to 70 ps (top)
+  worse than sign-off, because its timer counts from the reference
+  register's early clock arrival and sign-off's from the late one
+  (runs/fast-flow-budget.rst, `make trace-port-budget`, a report-only trace
+  of release 2.0's databases). The grade moves the output budgets by that
+  difference before the tree's repair and in the top's ECO. The slice's
+  flow report went from -2.1 to +13.2 ps, its hold from +0.2 to +13.3 ps,
+  and its SLVT from 3.5% to 1.8%.
+- The top's chains are stitched one clock net at a time
+  (runs/fast-scan-hops.rst): the scan-hop hold buffers fell from release
+  2.0's 1,468 to 289, and all its hold buffers from 3,285 to 1,385
+  (runs/hold-buffers-2.1.rst, `make hold-trace-fast`).
+- The top's ECO pads shift-mode hold first and repairs functional setup
+  after it, so that delay cells ahead of long wires into slices 0 and 4 no
+  longer cost the descriptor inputs; drivers of nets over their slew limit
+  get stronger cells on the global routes.
+
+SLVT was not needed beyond what repair chose (1.8% in the slice, 9.9%
+in the top, 3.1% over the block), no RTL changed, and the outline stayed.
+
+| Figure | Release 2.0 | Release 2.1 | Run (2.1) |
+|---|---|---|---|
+| Core clock | 909 ps | 833 ps | design files, goals of both whole runs |
+| Setup at SS (slice, top) | +12.391, +51.916 ps | +13.982, +23.996 ps | ipp_slice_fast-1, ipp_top_fast-1 |
+| Hold at FF (slice, top) | +3.965, +17.370 ps | +12.702, +17.086 ps | the same |
+| Flat timing, four modes | setup +27.0 ps at SS, +632.9 ps in shift; hold +6.7 ps at SS, +4.1 ps at FF | setup +23.6 ps at SS (func, mbist), +4.2 ps (capture), +549.7 ps in shift; hold +33.9 ps at SS, +14.2 ps at FF | `make flat-fast` |
+| Far ports of slices 3 and 7 at SS (descriptor in, ready out) | | +30.5 and +23.6 ps in, +46.1 and +35.7 ps out | `make far-ports-fast` |
+| SLVT (slice, top's own, whole block) | 2.9%, 7.7%, 3.7% | 1.8%, 9.9%, 3.1% | `make checks-fast` |
+| Port registers within 30 ps of their mean (flat, both levels) | 17.4 ps at SS, 15.4 ps at FF | 13.2 ps at SS, 12.7 ps at FF, 1,528 registers | `make checks-fast` |
+| Scan chains | eight of 4,688 to 4,689 flops, spread 0.02% | the same | `make checks-fast` |
+| Cells routed (slice, top's own) | 13,677, 22,237 | 13,587, 20,230 | whole runs |
+| Die (slice, top) | 8,448 um2, 97,747 um2 | the same | goals |
+| Power, locked workload (slice, top, TT) | 33.08, 278.38 mW | 36.01, 302.21 mW | whole runs |
+| Power of the workloads by the project's method (slice, top): locked workload, routed 64-byte stream, MBIST | | slice 36.10, 36.04, 33.41 mW; top 303.49, 303.10, 279.08 mW (the top's own cells 14.67, 14.81, 11.81 mW); the locked workload is the heavier at both levels | `make power-fast` |
+| Static drop, slice (VDD, VSS; limit 0.6%) | 0.164%, 0.150% | 0.174%, 0.136% | ipp_slice_fast-1 |
+| Static drop, top (limit 1.8%) | 1.048%, 1.228% | 1.141%, 1.338% | ipp_top_fast-1 |
+| Both levels at 1.25 times the heavier workload (limit 3%) | 1.515%, 1.723% | 1.643%, 1.842%, the locked workload's, scaled by 1.0 | `make checks-fast` |
+| Top's hold buffers: scan hop, slice to top, input port, top to top, output port | 1,468, 949, 477, 366, 25 (3,285) | 289, 421, 520, 153, 2 (1,385) | runs/hold-buffers-2.0.rst, runs/hold-buffers-2.1.rst |
+| Routed 64-byte line rate at 252/125 cycles (slice, top) | | 100.000%, 100.000% on the RTL and the final netlists; 92.400% at the 1.1 GHz rate, the bad case | `make sim-routed64-rtl sim-routed64-bad routed64-fast` |
+| Wire length (slice, top's own) | 89,629, 552,915 um | 88,090, 556,779 um | whole runs |
+| Verdict | both SIGNOFF PASS with the release bars | slice SIGNOFF PASS; top SIGNOFF OPEN on the locked resets run | whole runs |
+
+The grade's flat timing (`make flat-fast`) counts output budgets from the
+reference register's late clock arrival, as sign-off does; input paths
+count alike either way. The combined drop takes the heavier of three
+workloads (`make power-fast`, on the final layouts at the typical corner,
+each from its own activity): the locked workload is the heavier at both
+levels, so the check scales nothing (`make checks-fast` names it).
+
+The grade's top is not signed off. The locked top bench's `resets` run
+fails at 833 ps on the bench's own window check: its APB reset sequences
+last a fixed number of 10 ns `pclk` cycles, and at 833 ps the locked update
+stream's later positions reach the slices inside those windows (all 120
+errors are window misses, none a wrong decision; the same run passes at
+909 ps). Gate-level runs, coverage and mutants run the same bench run and
+stop on it. `signoff/pending` lists the five items, so the top reads
+SIGNOFF OPEN; the locked bench or its cases must change before release 2.1
+can pass with the release bars, and no release run was made.
+
 ## Targets and results
 
 Release 1.2's figures are from the layouts that `make srcfirst-all` builds
@@ -208,7 +296,7 @@ are given in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: benches, coverage and mutants at both levels for release 1.0 and for the release 1.1 and 1.2 patches, the spare mapping's cases, the first die's and the derivative's slice through placement with their floorplan checks and equivalence, the derivative's plan check and its bad plans, the outline check's bad case, and the early sign-off of both levels of both dies |
+| `make ci` | the test command: benches, coverage and mutants at both levels for release 1.0 and for the release 1.1 and 1.2 patches, the spare mapping's cases, the first die's, the derivative's and the 1.2 GHz grade's slice through placement with their floorplan checks and equivalence, the derivative's plan check and its bad plans, the outline check's bad case, the early sign-off of both levels of all three, and the grade's routed 64-byte stream with its bad case |
 | `make LEVEL=ipp_slice place` | synthesis, floorplan and placement of the slice (`LEVEL=ipp_top` for the top) |
 | `make LEVEL=ipp_slice final views` | routing, GDS and the slice's LEF and Liberty views |
 | `make LEVEL=ipp_top eco` | the top's layout with its timing ECO on the routed wires, and its GDS |
@@ -229,8 +317,14 @@ are given in [tools/README.rst](tools/README.rst).
 | `make flat-compact checks-compact checks-compact-cases sim-compact proofs-compact` | flat timing, the checks (with the outline, aspect and the derivative's plan), their bad cases, the netlist simulations and the shift hold proof on the release 2.0 layouts |
 | `make handoff-compact`, `make hold-trace-compact`, `make spine-pins-compact` | the release 2.0 views, scan description, spine pin order and spare lists in `build/handoff-2.0`; the trace of its top's hold buffers; its spine pin order (doc/spine_pins_compact.txt) |
 | `make drop-maps-compact`, `make drc-seeds-compact drc-windows-compact` | release 2.0's drop maps from its whole runs; two more drc draws of each level and the list of windows checked |
-| `make signoff` | every level of the four releases from a clean checkout to GDS in two chains side by side (the first die's releases, and release 2.0), the eight whole sign-off runs one at a time, then flat timing, the checks, simulations and proofs of each release (`SIGNOFF_ARGS=--release` for a release) |
-| `signoff run signoff/ipp_slice.toml` | the whole sign-off run of one level (`ipp_slice_srcmac.toml` and `ipp_top_srcmac.toml` for release 1.1, `ipp_slice_srcfirst.toml` and `ipp_top_srcfirst.toml` for release 1.2, `ipp_slice_compact.toml` and `ipp_top_compact.toml` for release 2.0) |
+| `make release-2.0-check` | release 2.0's netlists, DEF, SPEF, slice LEF and Liberty against runs/release-2.0.sha256 |
+| `make fast-trial` | the 1.2 GHz grade's trial: both levels placed at 833 ps and the endpoints near failing by class (runs/fast-trial.rst) |
+| `make LEVEL=ipp_slice VARIANT=fast final views`, `make LEVEL=ipp_top VARIANT=fast eco` | release 2.1's slice and top at 833 ps on release 2.0's die |
+| `make flat-fast far-ports-fast checks-fast checks-fast-cases sim-fast proofs-fast` | flat timing, the far port paths, the checks, their bad cases, the netlist simulations at 833 ps and the shift hold proof on the release 2.1 layouts |
+| `make sim-routed64-rtl sim-routed64-bad routed64-fast`, `make power-fast` | the routed 64-byte stream on the RTL, at the 1.1 GHz rate (the bad case) and on the final netlists; the power of the three workloads |
+| `make handoff-fast`, `make hold-trace-fast`, `make spine-pins-fast`, `make trace-port-budget` | the release 2.1 hand-off in `build/handoff-2.1`; its top's hold buffers by class; its spine pin order (doc/spine_pins_fast.txt); the report-only trace of release 2.0's port budgets |
+| `make signoff` | every level of the five releases from a clean checkout to GDS in three chains side by side (release 2.1 first, the first die's releases, and release 2.0), the ten whole sign-off runs one at a time, then flat timing, the checks, simulations and proofs of each release, each step's start and end in its chain's log (`SIGNOFF_ARGS=--release` for a release) |
+| `signoff run signoff/ipp_slice.toml` | the whole sign-off run of one level (`ipp_slice_srcmac.toml` and `ipp_top_srcmac.toml` for release 1.1, `ipp_slice_srcfirst.toml` and `ipp_top_srcfirst.toml` for release 1.2, `ipp_slice_compact.toml` and `ipp_top_compact.toml` for release 2.0, `ipp_slice_fast.toml` and `ipp_top_fast.toml` for release 2.1) |
 
 `build/` holds all output and is never committed. Stages rerun when the
 content of their inputs changes.
@@ -244,6 +338,7 @@ content of their inputs changes.
 - `doc/integration.rst`: what the chip team must do around the block
 - `doc/spine_pins.txt`: the slice's spine pins with the top's nets and registers (generated by `make spine-pins`)
 - `doc/spine_pins_compact.txt`: the same for release 2.0 (generated by `make spine-pins-compact`)
+- `doc/spine_pins_fast.txt`: the same for release 2.1 (generated by `make spine-pins-fast`)
 - `eco/srcmac.patch`: release 1.1's RTL, model, generator, cases and bench changes, which make applies to a copy of the sources
 - `eco/srcfirst.patch`: release 1.2's, which make applies on top of the first to a copy of its own
 - `runs/`: the run table and a record of each run that decided something
@@ -285,6 +380,18 @@ Closed:
   with the derivative's floorplan, plan check, outline check and their bad
   cases, passed from a clean clone with an empty HOME at commit `f1df730`
   in 23 min 13 s (at `88077ba` in 42 min 14 s, beside a release run).
+- Release 2.0's netlists, DEF, SPEF, slice LEF and Liberty have checksums
+  from its release run (`make release-2.0-check`, runs/release-2.0.sha256).
+- Release 2.1's layouts (the 1.2 GHz grade): both levels meet 833 ps in
+  every mode at SS and FF and flat, with the trial, the output budget fix,
+  the scan stitch by clock net and the ECO order recorded
+  (runs/fast-trial.rst, runs/fast-flow-budget.rst, runs/fast-scan-hops.rst,
+  runs/ipp_top_fast-1.rst). Its slice is SIGNOFF PASS (ipp_slice_fast-1).
+  Its netlist simulations at 833 ps (four-state reset, scan with its bad
+  chains, MBIST with no fault and a fault in each macro shape found at
+  slice 1 macro 2 address 200, slice 3 macro 5 address 0 and slice 6 macro
+  7 address 100, the group source test and its refusal of release 1.1's
+  slice) and the shift hold proof pass (`make sim-fast proofs-fast`).
 - Spare cells at both levels of both dies, outside the scan chains, listed
   for the next change in metal alone: the first die's 140 and 210 (ten of
   the slice's used by release 1.2), the derivative's 112 and 182 with 8 and 13 tie cells, all free.
@@ -295,11 +402,33 @@ Closed:
   checked against simulation, and the spine pin order.
 
 Open:
-- Nothing is pending in `signoff/pending`.
+- Release 2.1's top: `signoff/pending` lists the locked top bench's
+  `resets` run at 833 ps and the gate-level, coverage and mutant items that
+  run it. The bench stops on its own window check because its APB
+  sequences take more core cycles at 833 ps; every decision is right, and
+  the same run passes at 909 ps. The locked bench or its cases must change
+  before release 2.1 can be released. No release run of the five releases
+  was made, so the ten-configuration release run, its duration and review
+  row G4 stay open.
 - drc checks a share of each die's windows in each run (below); the rest
   were never checked.
 
 Weaknesses:
+- Release 2.1's flat timing counts output budgets from the reference
+  register's late clock arrival, as sign-off does; releases 1.x and 2.0
+  counted them from the early one, 70 ps lower on the grade's top. Its hold
+  trace (runs/hold-buffers-2.1.rst) times flat with the early reading, which
+  touches only the two output-port buffers.
+- Release 2.1's least margins are flat setup in capture mode, +4.2 ps at
+  SS into `u_port_vlan.domain_enable` of each slice (the slice alone reads
+  +14.0 ps in capture), and the far descriptor input of slice 7, +23.6 ps
+  flat and +24.0 ps at sign-off. The grade's slice was rebuilt once more after its whole run
+  (the stage check had placed it again); its netlist, DEF, SPEF, LEF and
+  Liberty came out byte for byte the same, and its GDS, which carries the
+  time it was written, was not compared.
+- At 833 ps the locked top bench's MBIST window ends 2.8 ns after the last
+  March operation (the `mbist_window` bench run by hand at 0.833 ns); the
+  power of that window is used as the bench prints it.
 - The slice's worst setup is +5.5 ps in release 1.1 (+4.8 ps in 1.0,
   `dsc_valid` into its admission logic), and the top's `dec_ready` inputs
   meet flat setup by 21.1 ps; both are the least margins of the design.
