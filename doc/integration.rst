@@ -757,3 +757,30 @@ at the top and 0.164% and 0.150% in the slice (runs ipp_top_compact-1 and
 ipp_slice_compact-1); ``make checks-compact`` adds them at 1.25 times the
 workload against the same 3% a rail. Power is that of release 1.2 within
 0.1%: 33.08 mW a slice and 278.38 mW for the top in traffic.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's die with the core clock at 833 ps (1.2 GHz).
+Ports, pin edges and order, bumps, supply grid, modes, latency in cycles,
+register map and test protocol are release 2.0's. The top's port budgets
+stay as given in ps (364 ps in, 409 ps out at the core-clock ports, APB at
+half its period), so your descriptor and decision links keep their
+release 2.0 timing in ns while the cycle shrinks by 76 ps. Capture and
+MBIST run at 833 ps, shift at 5 ns, ``pclk`` at 10 ns and ``tck`` at 40 ns.
+Take every view from the release 2.1 hand-off (``make handoff-fast``, in
+``build/handoff-2.1/``), whose per-mode constraints set the 833 ps period.
+The spine pin order is ``doc/spine_pins_fast.txt``; the pins and their
+order are release 2.0's, the nets that reach them the grade's own.
+
+Power in the locked traffic rises to 36.01 mW a slice and 302.21 mW for the
+top (runs ipp_slice_fast-1 and ipp_top_fast-1), and the static drop to
+1.141% (VDD) and 1.338% (VSS) at the top and 0.174% and 0.136% in the
+slice. All-routed 64-byte traffic and all-macro MBIST draw no more
+(``make power-fast``), so ``make checks-fast`` adds the two levels at 1.25
+times the locked workload: 1.643% and 1.842% against 3%.
+
+The grade's top is not signed off. The locked top bench's ``resets`` run
+stops at 833 ps on the bench's own window check, because its APB
+sequences take more core cycles than the locked update stream leaves
+them, so do not integrate release 2.1 until a release run of it passes.
