@@ -302,3 +302,22 @@ Nothing under ``build/ipp_slice_compact``, ``build/ipp_top_compact`` or
 ``build/signoff`` changed. The 20 files that the sessions read were hashed
 before and after by the make rule, and every file of the three folders
 (19,567) was hashed before the first session and after the last.
+
+On the grade's layouts
+----------------------
+
+The hooks ran in the grade's own flow from its third layout on. The
+slice's tree hook moved 82 outputs, setup by 30.3 to 33.7 ps at SS and
+hold by 15.0 to 16.6 ps at FF, and the top's 571 outputs, setup by up to
+70 ps. The slice's final flow report went from -2.1 ps of setup and +0.2
+ps of hold (release 2.0's flow at 833 ps) to +13.2 and +13.3 ps, against
+sign-off's +14.0 and +12.7 ps (ipp_slice_fast-1), and its SLVT from 3.5%
+to 1.8%.
+
+Flat timing of both levels (``flow/flat_timing.tcl``) runs in the router's
+timer too, so it also counted the top's output budgets from the reference
+register's early arrival: 347.2 ps against 417.9 ps late at
+``g_lane[4].u_skid`` at SS on the grade's top, which put ``dsc_ready`` and
+``scan_out`` about 70 ps below sign-off's reading. The grade's flat timing
+(``flow/fast/flat_timing.tcl``) moves the budgets the same way, with each
+session's own corner, before it reports.

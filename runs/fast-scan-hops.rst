@@ -276,3 +276,17 @@ SS, where release 2.0's scan links kept at least 43.9 ps. The ECO replays
 started before the ECO's repair session, which in the release added 4 hold
 buffers and resized cells. The hook was run from inside a procedure as the
 flow sources it, but not by the flow's own place stage.
+
+On the grade's layouts
+----------------------
+
+The grade's top then placed and routed with this stitch
+(``flow/fast/ipp_top/config.mk``). Its stitch reported ``scan: 16 segments
+over 143 clock nets, so 127 hops between clock nets inside the segments``.
+On its fifth layout, which whole sign-off read at +17.1 ps of hold at FF,
+``make hold-trace-fast`` counts 289 hold buffers on scan hops against
+release 2.0's 1,468, and 1,385 in all against 3,285 (*Hold buffers of the
+release 2.1 top*). The ECO's shift margin stayed at 15 ps. The chains keep
+4,688 to 4,689 flops (``make checks-fast``), and the scan netlist
+simulations and the scan description pass on them (``make sim-fast
+handoff-fast``).
