@@ -255,7 +255,9 @@ checks and simulations in the release run of a clean clone of `46f14a8`
 records named. Where release 1.2 left a figure as release 1.1 had it, the
 row says so. The derivative's own targets (utilization, outline, aspect)
 are in doc/spec.rst, section Release 2.0; every other target is the first
-die's.
+die's. Release 2.1's figures against release 2.0's are in the table of the
+section Release 2.1 above, and its targets in doc/spec.rst, section
+Release 2.1.
 
 | Target | Specification | Release 1.2 | Release 2.0 | Run |
 |---|---|---|---|---|
