@@ -91,5 +91,10 @@ The drop map (``make drop-maps-fast``, 1 um a pixel, VDD above VSS, scaled
 
 .. image:: ipp_slice_fast-drop.png
 
-What was not checked: drc ran on 36 of the 90 windows in this run; the two
-further draws are in runs/release-2.1-drc-slice.txt where they were run.
+What was not checked: drc ran on 36 of the 90 windows in this run. Seeds 1
+and 2 (``make drc-seeds-fast``, each with its own ``--out``) brought the
+union to 50 of 90, all clean beyond stock markers
+(runs/release-2.1-drc-slice.txt); the other 40 were never checked. The slice
+was rebuilt once more after this run, because a stage check had placed it
+again; its netlist, DEF, SPEF, LEF and Liberty came out byte for byte the
+same, and its GDS, which carries the time it was written, was not compared.

@@ -174,6 +174,8 @@ The drop map (``make drop-maps-fast``, 2 um a pixel, VDD above VSS, scaled
 
 .. image:: ipp_top_fast-drop.png
 
-What was not checked: drc checks a share of the top's windows in each run;
-the further draws are listed in runs/release-2.1-drc-top.txt where they were
-run.
+What was not checked: drc ran on 203 of the 1,012 windows in this run.
+Seeds 1 and 2 (``make drc-seeds-fast``, five cores each) brought the union to
+374, all clean beyond stock markers (runs/release-2.1-drc-top.txt); the other
+638 were never checked. Coverage and mutants were not measured on this top,
+as above.

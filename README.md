@@ -48,8 +48,8 @@ both levels and flat in all four modes, and its slice is SIGNOFF PASS
 top bench's `resets` run stops at 833 ps on the bench's own window check,
 and the gate-level, coverage and mutant items that run it stop with it
 (signoff/pending). No release run was made. Its figures are from commit
-`f6257b3`'s layouts, and `make ci` passed from a clean clone of `90111b8`
-with an empty HOME in 28 min 58 s.
+`f6257b3`'s layouts, and `make ci` passed from a clean clone of `6b197f6`
+with an empty HOME in 32 min 35 s (at `90111b8` in 28 min 58 s).
 
 ## Release 1.1
 
@@ -226,6 +226,7 @@ in the top, 3.1% over the block), no RTL changed, and the outline stayed.
 | Top's hold buffers: scan hop, slice to top, input port, top to top, output port | 1,468, 949, 477, 366, 25 (3,285) | 289, 421, 520, 153, 2 (1,385) | runs/hold-buffers-2.0.rst, runs/hold-buffers-2.1.rst |
 | Routed 64-byte line rate at 252/125 cycles (slice, top) | | 100.000%, 100.000% on the RTL and the final netlists; 92.400% at the 1.1 GHz rate, the bad case | `make sim-routed64-rtl sim-routed64-bad routed64-fast` |
 | Wire length (slice, top's own) | 89,629, 552,915 um | 88,090, 556,779 um | whole runs |
+| drc windows checked over three draws (slice, top) | 51 of 90, 372 of 1,012 | 50 of 90, 374 of 1,012, clean beyond stock markers | `make drc-seeds-fast drc-windows-fast` |
 | Verdict | both SIGNOFF PASS with the release bars | slice SIGNOFF PASS; top SIGNOFF OPEN on the locked resets run | whole runs |
 
 The grade's flat timing (`make flat-fast`) counts output budgets from the
@@ -447,7 +448,11 @@ Weaknesses:
   runs/release-1.2-drc-slice.txt). On release 2.0's layouts three draws (the default seed, 1 and 2)
   covered 51 of the slice's 90 windows and 372 of the top's 1,012, all
   clean beyond stock markers (runs/release-2.0-drc-slice.txt,
-  runs/release-2.0-drc-top.txt). The rest were never checked.
+  runs/release-2.0-drc-top.txt). On release 2.1's layouts three draws
+  covered 50 of the slice's 90 windows and 374 of the top's 1,012, all
+  clean beyond stock markers (runs/release-2.1-drc-slice.txt,
+  runs/release-2.1-drc-top.txt); the slice's draws ran on its GDS before
+  the rebuild below. The rest were never checked.
 - Release 2.0's least margins are the slice's hold at FF, +4.0 ps on a
   scan hop inside the output queue (the flow's own report reads 4.1 ps on
   the same path), and flat hold at FF, +4.1 ps in every mode, on the same scan hop inside
