@@ -182,11 +182,8 @@ These are the reasons for the figures above:
   reaches only the scan inputs of APB flops. Timed against ``clk`` there, it
   was a crossing bounded to one core period, and the hold buffers that shift
   needs on each scan input made it miss by 93 ps.
-- In shift mode every path from ``clk`` to ``pclk`` ends at a D input, which
-  ``scan_en`` deselects, because the chains cross only from the APB segment
-  into the core's, through lockup latches. Hold is not checked on those
-  paths in shift; setup stays timed, so each keeps its bound. Three such paths
-  into the APB synchronizers missed hold by up to 24 ps before.
+- In shift mode hold is not checked from ``clk`` to ``pclk`` (see
+  Exceptions). Setup stays timed, so each such path keeps its bound.
 - Each chain ends in the lockup latch at the slice's ``scan_out``, which opens
   on the falling edge of ``clk``. The chip's path therefore starts half a
   period late, and the tester keeps a tenth (500 ps in shift). The tester
@@ -376,6 +373,12 @@ clock.
    * - the same between ``clk`` and ``pclk``
      - all but ``shift``
      - unrelated clocks, crossings synchronized
+   * - ``set_false_path -hold`` from ``clk`` to ``pclk``
+     - ``shift``
+     - every such path ends at a D input that ``scan_en`` deselects, and the
+       chains cross only from the ``pclk`` segment into the ``clk`` segment,
+       through lockup latches (covered by the shift hold proof,
+       ``make shift-hold-proof``)
 
 Using the constraints in the flow
 ---------------------------------

@@ -75,7 +75,9 @@ the forwarding stage. At the top, slice s uses ``dec_valid[s]``,
 ``dec_ready[s]`` and ``dec_data[64s+63:64s]``. A decision is taken at an edge
 where ``dec_valid`` and ``dec_ready`` are both high. ``dec_valid`` and
 ``dec_data`` come from registers and hold until the decision is taken. The
-slice samples ``dec_ready`` in the cycle it arrives.
+slice samples ``dec_ready`` in the cycle it arrives. At the top, a decision
+moves from the slice into its skid at any edge after which the skid's second
+entry was empty.
 
 Decisions leave each slice in the order in which their descriptors were
 accepted, and every accepted descriptor gives exactly one decision. No
@@ -170,7 +172,9 @@ The first pass of a descriptor is decided in this order. The first rule that
 applies gives the decision.
 
 1. All four port-VLAN ways are read at ``index``. A parity error in any of
-   them gives error 8, whether or not that way matches.
+   them gives error 8, whether or not that way matches. An error 8 decision
+   carries the lowest way whose valid bit, port and VLAN match, parity aside,
+   or 0.
 
    From release 1.2, a descriptor that passes rule 1 and whose source MAC has
    its group bit set gives drop 7, whatever the port-VLAN, bridge-domain,
@@ -283,10 +287,12 @@ Each cycle the arbiter gives one slot, in this order, to
 3. the oldest recirculated descriptor,
 4. a table write.
 
-A table write becomes urgent at the edge at which it has waited 16 edges
-without a slot. That edge loads ``dsc_ready`` low, and the write takes the
-next slot ahead of the pin register. A descriptor accepted at that same edge
-waits one more cycle in the pin register.
+A write sampled with ``tw_valid`` at edge T can take a slot from edge T+1,
+and becomes urgent at edge T+16. A table write becomes urgent at the edge at
+which it has waited 16 edges without a slot. That edge loads ``dsc_ready``
+low, and the write takes the next slot ahead of the pin register. A
+descriptor accepted at that same edge waits one more cycle in the pin
+register.
 
 Let ``free`` be the number of free recirculation entries after an edge,
 ``queue_free`` the number of free output-queue entries after it, not counting
@@ -305,8 +311,10 @@ these hold:
 - the slice is not in reset (see Resets).
 
 The output queue has 16 entries and is allocated when a descriptor is
-accepted. The recirculation buffer has ``RECIRC_DEPTH`` entries (4 to 12).
-Neither can overflow at any depth in that range.
+accepted. An entry is freed at the edge that moves its decision into the
+output register, so a slice holds up to 17 decisions. The recirculation
+buffer has ``RECIRC_DEPTH`` entries (4 to 12). Neither can overflow at any
+depth in that range.
 
 Latency and rate
 ----------------
@@ -338,21 +346,27 @@ Table-write bus, events and MBIST at the slice
      - table code, address, data, valid with ``tw_valid``
    * - ``tw_ack``
      - out
-     - one-cycle pulse, write done
+     - one-cycle pulse, write done, high in the cycle after edge 7 of the
+       write's pass (whose slot is edge 1), for every table
    * - ``evt_bridged``, ``evt_routed``, ``evt_dropped``, ``evt_parity``
      - out
-     - one-cycle pulse for each decision of that action (drop, error) as it
-       enters the output queue
+     - one-cycle pulse for each decision of that action (drop, error), high
+       in the cycle after the edge that writes the decision into the output
+       queue
    * - ``evt_backpressure``
      - out
      - high in the cycle after each cycle with ``dsc_valid`` high and
        ``dsc_ready`` low (registered, so no path runs from the pins to it)
    * - ``bist_hold``
      - in
-     - level; lowers ``dsc_ready`` and stops table writes
+     - level; lowers ``dsc_ready`` and stops table writes. Registered at the
+       pin, it stops a waiting write, whose wait still counts towards
+       urgency; ``tw_ack`` then comes at most 30 cycles after ``bist_hold``
+       is sampled low again.
    * - ``bist_quiet``
      - out
-     - level; high while ``bist_hold`` is high and the pin register,
+     - a register, high after each edge at which the registered
+       ``bist_hold`` is high, ``dsc_ready`` is low and the pin register,
        pipeline, recirculation buffer, output queue and output register are
        empty
    * - ``bist_en``
@@ -394,7 +408,7 @@ Table-write bus, events and MBIST at the slice
 The gateway macro ignores operations with ``bist_addr[7]`` set. Operations
 are sampled at the slice's edge; if edge 0 samples a failing read, its fail
 flag is high after edge 3. ``bist_clear`` sampled high clears every fail flag
-at that edge.
+at that edge. ``bist_clear`` wins over a fail that the same edge would set.
 
 Events and counters
 -------------------
@@ -445,12 +459,15 @@ byte addresses of 32-bit words.
    * - 0x0018
      - TW_CMD
      - WO
-     - writing bit 0 as 1 starts the staged write in all eight slices
+     - writing bit 0 as 1 starts the staged write in all eight slices; reads
+       0
    * - 0x0100 + 0x20 s + 4 e
      - CNT
      - RO
      - event counter e of slice s: 0 bridged, 1 routed, 2 dropped, 3 parity
        error, 4 backpressure cycles
+
+Bits not listed read 0.
 
 Transfers to 0x0000 to 0x0018 take no wait state. A counter read is answered
 through the core and takes wait states. Each of these completes with
@@ -458,7 +475,8 @@ through the core and takes wait states. Each of these completes with
 
 - any access to an address not in the table, and a write to ID or a counter,
 - a write to TW_TABLE, TW_ADDR, TW_DATA_LO, TW_DATA_HI or TW_CMD while busy,
-- a TW_CMD start or a counter read while STATUS bit 2 reads 1.
+- a TW_CMD start or a counter read while STATUS bit 2 reads 1,
+- a counter read that a core reset meets before the core has answered.
 
 STATUS bit 0 rises with the TW_CMD write and falls when all eight slices have
 answered. A core reset ends a pending write: bit 0 falls and bit 1 rises. The
@@ -496,25 +514,30 @@ At a slice alone, with A and B counted at the slice's own ``rst_n``,
 ``dsc_ready`` and ``dec_valid`` are low from edge A+1, the slice's logic is
 reset from edge A+2 to edge B+1, and ``dsc_ready`` rises at edge B+3, so the
 first descriptor is accepted at B+4. ``dec_valid`` can rise no earlier than
-B+3. A one-cycle pulse on the slice's ``rst_n`` resets it fully.
+B+3. A one-cycle pulse on the slice's ``rst_n`` resets it fully. A write
+whose macro edge is edge A+2 is written.
 
 A core reset clears the pipelines, output queues, recirculation buffers,
 skids, counters, the broadcaster, the MBIST sequencer and its results. It
 leaves the table contents alone. Transfers that were in the pipeline are lost
-and give no decision.
+and give no decision. The counters count the backpressure of every cycle from
+the one that ends at edge B+34, so a ``dsc_valid`` held high through a core
+reset adds 5.
 
 STATUS bit 2 reads 1 from at most four ``pclk`` edges after edge A+1 until at
-least two ``pclk`` edges after the core has left reset. An APB access in the
-first ``pclk`` cycle after the core leaves reset therefore gets PSLVERR. Poll
-STATUS until bit 2 reads 0.
+least two ``pclk`` edges after edge B+38. An APB access in the first ``pclk``
+cycle after the core leaves reset therefore gets PSLVERR. Poll STATUS until
+bit 2 reads 0.
 
 APB reset
 ~~~~~~~~~
 
 ``apb_presetn`` clears the APB slave, its registers and STATUS bit 1. A table
 write already started finishes in every slice, and STATUS bit 0 then falls.
-The first access in the cycle after ``apb_presetn`` is sampled high again is
-answered normally.
+A transfer that completes at the first edge that samples ``apb_presetn`` low
+takes effect. The first access in the cycle after ``apb_presetn`` is sampled
+high again is answered normally. When an APB reset overlaps the core reset
+that ends a pending write, STATUS bit 1 may then read 0 or 1.
 
 TAP reset
 ~~~~~~~~~
@@ -556,7 +579,8 @@ otherwise nothing changes.
 
 MBIST starts on a rising edge of the start flag, seen by the core after its
 reset has ended. A flag that is high when the core leaves reset starts
-nothing, and a falling flag starts nothing. To run MBIST, write the flag 0 and
+nothing, and a falling flag starts nothing. A start flag that rises during or
+after a run, before the next core reset, starts nothing. To run MBIST, write the flag 0 and
 then 1 with the key.
 
 MBIST_STATUS captures these bits. While ``done`` is 0, bits 80:2 read 0.

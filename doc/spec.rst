@@ -244,8 +244,8 @@ latency, plus the skid:
    * - Term
      - Entries
    * - packets in flight: an entry is held from acceptance until the decision
-       leaves the slice, at most 22 cycles, at one packet every 1.848 cycles
-       (22 / 1.848 = 11.9)
+       enters the output register, at most 22 cycles, at one packet every
+       1.848 cycles (22 / 1.848 = 11.9)
      - 12
    * - entries the ready rule keeps free (1 + ``held``)
      - 2
