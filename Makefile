@@ -323,13 +323,15 @@ equiv: $(BUILD)/place/$(LEVEL).def
 	$(call equiv_run,$(LEVEL),$(BUILD_DIR)/place/$(LEVEL).v,$(EQUIV_DIR),$(SOURCES),$(SLOW_LIBS),$(BUILD_DIR)/synth/stages,$(PARAMETERS_$(LEVEL)),$(CLOCKS_$(LEVEL)))
 
 # The continuous-integration part: the benches, coverage and mutants at both levels, of
-# release 1.0 and of the release 1.1 and 1.2 patches, the bad cases of the
-# release 1.2 checks, the
+# release 1.0 and of the release 1.1 and 1.2 patches, and at the top with the
+# mends, the tests of the mends on the RTL with and without them, the bad
+# cases of the release 1.2 checks, the
 # slice through placement with its checks and equivalence, and the early
 # sign-off of each level (the slice placed, the top synthesized), for the
 # first die, the release 2.0 derivative and the 1.2 GHz grade, and the
 # derivative's floorplan checks and their bad cases. The derivative's design
-# and benches are release 1.2's, which the runs above cover. The grade's
+# and benches are release 1.2's, with the mends at the top, which the runs
+# above cover. The grade's
 # benches run at 833 ps only in its whole sign-off runs; CI adds its routed
 # 64-byte stream at its rate and, as the bad case, at the 1.1 GHz rate.
 SIGNOFF_CI = build/signoff-ci
@@ -342,6 +344,9 @@ ci:
 	$(MAKE) srcfirst-sources
 	signoff run signoff/ipp_slice_srcfirst.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_slice_srcfirst
 	signoff run signoff/ipp_top_srcfirst.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_top_srcfirst
+	$(MAKE) mends-sources
+	signoff run signoff/ipp_top_compact.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ipp_top_compact
+	$(MAKE) sim-mends
 	$(MAKE) spare-map-cases
 	$(MAKE) LEVEL=ipp_slice place check equiv
 	signoff run signoff/ipp_slice.toml --early build/ipp_slice/place/ipp_slice.def --out $(SIGNOFF_CI)/ipp_slice.early
@@ -376,6 +381,7 @@ step = echo "step: start $$(date -u +%FT%TZ) $(1)"; $(1); status=$$?; \
   echo "step: end $$(date -u +%FT%TZ) status $$status $(1)"; exit $$status
 signoff:
 	rm -rf $(SIGNOFF_CHAINS) && mkdir -p $(SIGNOFF_CHAINS)
+	$(MAKE) --no-print-directory srcfirst-sources mends-sources fast-sources
 	for chain in $(SIGNOFF_CHAIN_NAMES); do \
 	  ( $(MAKE) --no-print-directory signoff-$$chain > $(SIGNOFF_CHAINS)/$$chain.log 2>&1; \
 	    echo $$? > $(SIGNOFF_CHAINS)/$$chain.status ) & \
@@ -411,8 +417,8 @@ signoff-first:
 signoff-compact:
 	@$(call step,$(MAKE) compact-sources)
 	@$(call step,$(MAKE) LEVEL=ipp_slice VARIANT=compact final views)
+	@$(call step,$(MAKE) release-2.0-slice-check)
 	@$(call step,$(MAKE) LEVEL=ipp_top VARIANT=compact eco)
-	@$(call step,$(MAKE) release-2.0-check)
 	@$(call step,$(SIGNOFF_RUN) signoff/ipp_slice_compact.toml $(SIGNOFF_ARGS))
 	@$(call step,$(SIGNOFF_RUN) signoff/ipp_top_compact.toml $(SIGNOFF_ARGS))
 	@$(call step,$(MAKE) flat-compact)
@@ -448,3 +454,4 @@ include handoff_views.mk
 # Release 1.1 ECO, after the same
 include eco.mk
 include srcfirst.mk
+include mends.mk

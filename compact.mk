@@ -10,13 +10,18 @@ FLOW_CONFIG = $(if $(VARIANT),$(VARIANT_DIR),flow/$(LEVEL))/config.mk
 SLICE_BUILD = build/ipp_slice$(VARIANT_SUFFIX)
 CHECK_STAGE_TCL = $(if $(VARIANT),flow/$(VARIANT)/check_stage.tcl,flow/check_stage.tcl)
 
-# Release 1.2's patched sources, which make srcfirst-sources writes
+# Release 1.2's patched sources, which make srcfirst-sources writes, and for
+# the top the same with the mends, which make mends-sources writes
 CP_SRC = build/srcfirst/src
+MD_DIR = build/mends
+MD_SRC = $(MD_DIR)/src
+CP_SRC_ipp_slice = $(CP_SRC)
+CP_SRC_ipp_top = $(MD_SRC)
 CP_SLICE_DIE = 96 88
 CP_ARRANGEMENT = flow/compact/slice_arrangement.json
 CP_TOP_GRID = flow/compact/top_grid.json
 ifeq ($(VARIANT),compact)
-VARIANT_SOURCES = $(addprefix $(CP_SRC)/,$(shell cd $(CP_SRC) 2>/dev/null && python3 $(CURDIR)/scripts/design_files.py $(LEVEL)))
+VARIANT_SOURCES = $(addprefix $(CP_SRC_$(LEVEL))/,$(shell cd $(CP_SRC_$(LEVEL)) 2>/dev/null && python3 $(CURDIR)/scripts/design_files.py $(LEVEL)))
 VARIANT_FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(CP_FLOORPLAN_INPUTS_$(LEVEL)) \
   $(filter-out $(foreach stage,place cts route final eco report write,$(VARIANT_DIR)/$(stage)%),$(wildcard $(VARIANT_DIR)/*.tcl))
 VARIANT_FLOORPLAN = $(CP_FLOORPLAN_$(LEVEL))
@@ -33,7 +38,7 @@ CP_FLOORPLAN_ipp_top = python3 flow/compact/floorplan_top.py --netlist $(NETLIST
 
 # The sources first, then any stage of a level by VARIANT=compact
 compact-sources:
-	$(MAKE) srcfirst-sources
+	$(MAKE) srcfirst-sources mends-sources
 
 # The slice's plan, its check before placement, and the bad plans
 CP_PLAN_NETLIST ?= build/ipp_slice_compact/synth/ipp_slice.v

@@ -8,7 +8,7 @@ FT_PERIOD_NS = $(shell python3 -c "print($(FT_PERIOD_PS) / 1000)")
 # Release 1.2's patched sources on release 2.0's die, with the grade's
 # constraints, and settings in flow/fast/LEVEL over release 2.0's
 ifeq ($(VARIANT),fast)
-VARIANT_SOURCES = $(addprefix $(CP_SRC)/,$(shell cd $(CP_SRC) 2>/dev/null && python3 $(CURDIR)/scripts/design_files.py $(LEVEL)))
+VARIANT_SOURCES = $(addprefix $(CP_SRC_$(LEVEL))/,$(shell cd $(CP_SRC_$(LEVEL)) 2>/dev/null && python3 $(CURDIR)/scripts/design_files.py $(LEVEL)))
 VARIANT_DIRS = flow/compact/$(LEVEL) $(VARIANT_DIR)
 # The output budget mover that both levels' tree hooks and the top's ECO read
 VARIANT_CTS_INPUTS = flow/fast/cts_port_budget.tcl
@@ -35,22 +35,28 @@ FLAT_SCRIPT = flow/fast/flat_timing.tcl
 CHECK_STAGE_TCL = flow/compact/check_stage.tcl
 endif
 
-.PHONY: fast-sources release-2.0-check fast-flat-root
+.PHONY: fast-sources release-2.0-check release-2.0-slice-check fast-flat-root
 
-# Release 2.0's netlists, DEF, SPEF, slice LEF and Liberty must rebuild byte
-# for byte. runs/release-2.0.sha256 holds their checksums, written by
-# sha256sum over the files of release 2.0's release run from commit 46f14a8
-# (runs/release-2.0.rst).
+# runs/release-2.0.sha256 holds the checksums of release 2.0's netlists, DEF,
+# SPEF, slice LEF and Liberty, written by sha256sum over the files of release
+# 2.0's release run from commit 46f14a8 (runs/release-2.0.rst). The top now
+# takes the mends, so the whole check holds only up to commit 545afc7; the
+# slice, which the mends leave alone, must still rebuild byte for byte.
 release-2.0-check:
 	sha256sum --strict -c runs/release-2.0.sha256
 
-# Design files of the grade: release 1.2's, with clk's period and target
-# from the grade's constraints and the grade's flow settings
+release-2.0-slice-check:
+	grep '  build/ipp_slice_compact/' runs/release-2.0.sha256 | sha256sum --strict -c
+
+# Design files of the grade: release 1.2's for the slice and release 1.2's
+# with the mends for the top, with clk's period and target from the grade's
+# constraints and the grade's flow settings
 FT_DIR = build/fast
 FT_DESIGNS = $(FT_DIR)/design.json $(FT_DIR)/designs/ipp_slice.json
 FT_SOURCE_DIR = build/srcfirst
-$(FT_DESIGNS) &: $(FT_SOURCE_DIR)/designs/ipp_slice.json $(FT_PERIOD_TCL) scripts/fast_design.py
-	python3 scripts/fast_design.py --period $(FT_PERIOD_TCL) --source $(FT_SOURCE_DIR) --out $(FT_DIR)
+$(FT_DESIGNS) &: $(FT_SOURCE_DIR)/designs/ipp_slice.json $(MD_DIR)/design.json $(FT_PERIOD_TCL) scripts/fast_design.py
+	python3 scripts/fast_design.py --period $(FT_PERIOD_TCL) --source $(FT_SOURCE_DIR) --top-source $(MD_DIR) \
+	  --out $(FT_DIR)
 
 fast-sources: $(FT_DESIGNS)
 

@@ -57,7 +57,8 @@ runs.
      - It clears the APB port registers at that edge, and the rest of the
        APB slave and STATUS bit 1 at the next. A table write already handed
        to the core finishes in every slice, and the staging registers are
-       cleared once it has.
+       cleared once it has. A write still pending after it ends as aborted
+       at the next core reset.
    * - TAP reset
      - ``tms`` high at five rising edges of ``tck`` in a row
      - The TAP reaches Test-Logic-Reset from any state, the unknown state
@@ -81,7 +82,9 @@ Bring-up
 
 1. Start ``clk``, ``pclk`` and ``tck``, with ``test_mode`` and ``scan_en``
    low.
-2. Assert ``rst_n`` and ``apb_presetn``, then release them.
+2. Assert ``rst_n`` and ``apb_presetn``, then release them. Release
+   ``apb_presetn`` no earlier than eight ``pclk`` cycles after ``rst_n`` is
+   first sampled low, so that STATUS bit 1 reads 0 after bring-up.
 3. Reset the TAP through ``tms``.
 4. Poll STATUS until bit 2 (core in reset) reads 0. An access that needs the
    core gets PSLVERR until then.

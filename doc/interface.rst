@@ -536,8 +536,14 @@ APB reset
 write already started finishes in every slice, and STATUS bit 0 then falls.
 A transfer that completes at the first edge that samples ``apb_presetn`` low
 takes effect. The first access in the cycle after ``apb_presetn`` is sampled
-high again is answered normally. When an APB reset overlaps the core reset
-that ends a pending write, STATUS bit 1 may then read 0 or 1.
+high again is answered normally.
+
+A write that is still pending when the APB reset ends (during MBIST, for
+instance) ends as aborted at the core reset that follows. When an APB reset
+overlaps the core reset that ends a pending write, STATUS bit 1 may then read
+0 or 1. Releases 1.0 to 1.2, and release 2.0 as signed off at commit
+``46f14a8``, leave bit 1 at 0 when a core reset ends a write that an APB reset
+found pending.
 
 TAP reset
 ~~~~~~~~~
@@ -573,9 +579,12 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 Data registers shift from ``tdi`` towards bit 0, and bit 0 is shifted out on
 ``tdo`` first. ``tdo`` changes on the falling edge of ``tck``.
 
-MBIST_CTRL captures the start flag in bit 0 and zeros in bits 32:1. At
-Update-DR the flag loads bit 0 only if bits 32:1 hold the key 0x4D42_5354;
-otherwise nothing changes.
+MBIST_CTRL captures the start flag in bit 0 and zeros in bits 32:1. At the
+falling edge of ``tck`` in Update-DR the flag loads bit 0 only if bits 32:1
+hold the key 0x4D42_5354; otherwise nothing changes. The instruction register
+loads at the falling edge of ``tck`` in Update-IR. Releases 1.0 to 1.2, and
+release 2.0 as signed off at commit ``46f14a8``, load both half a ``tck``
+period later, at the rising edge that leaves Update-DR or Update-IR.
 
 MBIST starts on a rising edge of the start flag, seen by the core after its
 reset has ended. A flag that is high when the core leaves reset starts

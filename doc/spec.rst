@@ -457,7 +457,13 @@ APB reset
 
 ``apb_presetn`` clears the APB slave, its staging registers and the aborted
 bit. A write already handed to the core finishes in every slice, and busy then
-falls. The reset never cuts a handshake in the middle.
+falls. The reset never cuts a handshake in the middle. A write that it finds
+pending stays marked as started here, so the core reset that ends it later
+sets the aborted bit. A request that power-up leaves high is ended without the
+bit by a core reset that the APB reset still covers. If the APB reset is over
+before that core reset begins, the bit rises, because no register can tell
+such a request from a started write; bring-up therefore holds the APB reset
+for eight ``pclk`` cycles after the core reset is sampled.
 
 TAP reset
 ~~~~~~~~~
@@ -469,14 +475,16 @@ running MBIST finishes and keeps its result.
 MBIST
 -----
 
-MBIST is started through the TAP. MBIST_CTRL loads the start flag at
-Update-DR only when its bits 32:1 hold the key 0x4D42_5354. The flag is
-synchronized into ``clk``, and the sequencer starts on a rising edge of it seen
-after the core reset has ended. The sequencer's copy of the previous value
-follows the flag while the sequencer is in reset. A flag that is already high
-when the core leaves reset, a falling flag, a TAP reset and a TAP that has
-never been clocked therefore start nothing. ``test_mode`` forces the flag seen
-by the core to 0.
+MBIST is started through the TAP. MBIST_CTRL loads the start flag at the
+falling edge of ``tck`` in Update-DR, as IEEE 1149.1 latches a data register's
+parallel output, and only when its bits 32:1 hold the key 0x4D42_5354. The
+instruction register loads at the falling edge in Update-IR. The flag is
+synchronized into ``clk``, and the sequencer starts on a rising edge of it
+seen after the core reset has ended. The sequencer's copy of the previous
+value follows the flag while the sequencer is in reset. A flag that is already
+high when the core leaves reset, a falling flag, a TAP reset and a TAP that
+has never been clocked therefore start nothing. ``test_mode`` forces the flag
+seen by the core to 0.
 
 A start raises ``bist_hold`` in every slice, which lowers ``dsc_ready`` and
 stops table writes, and holds the broadcaster. The sequencer waits until every
@@ -950,10 +958,12 @@ Release 2.0
 Release 2.0 is a derivative with release 1.2's function on a smaller die.
 Nothing of the function changes: the RTL, recirculation depth, ports,
 clocks, modes, constraints, port budgets, benches and cases are release
-1.2's. The slice's macro arrangement and outline, the top's outline and the
-supply grid are new, and so is every layout built on them. The first die
-keeps its own targets, 56% starting utilization among them; the derivative's
-targets are listed below.
+1.2's, except that the top's RTL carries the mends of the APB slave and the
+TAP (sections APB reset and MBIST) from its second top sign-off run
+(ipp_top_compact-2) on. The slice's macro arrangement and outline, the top's
+outline and the supply grid are new, and so is every layout built on them.
+The first die keeps its own targets, 56% starting utilization among them; the
+derivative's targets are listed below.
 
 Derivative slice
 ~~~~~~~~~~~~~~~~
@@ -1058,8 +1068,7 @@ Release 2.1
 
 Release 2.1 is a speed grade of release 2.0 with the core clock at 1.2 GHz
 (833 ps), so that all-routed traffic holds line rate at all packet sizes. New
-layouts are built on release 2.0's function, die and supply grid, and release
-2.0's files stay as they are.
+layouts are built on release 2.0's function, die and supply grid.
 
 What stays and what changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1081,7 +1090,7 @@ What stays and what changes
    * - layouts
      - new, from synthesis to repair at 833 ps
    * - RTL
-     - release 1.2's, unless lever 4 below is taken
+     - release 2.0's: release 1.2's, with the mends at the top
 
 Rate at 1.2 GHz
 ~~~~~~~~~~~~~~~

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--period", required=True, nargs="+", help="Tcl files that set core_period in ps, "
                         "one for each level, which must agree")
     parser.add_argument("--source", required=True, help="folder holding release 1.2's design.json and designs/")
+    parser.add_argument("--top-source", help="folder holding the top's design.json, if not --source")
     parser.add_argument("--out", required=True, help="folder for the grade's design.json and designs/")
     arguments = parser.parse_args()
 
@@ -29,9 +30,9 @@ def main():
         print("fast: FAIL the levels' periods differ: " + ", ".join(f"{name} {value}" for name, value in periods.items()))
         return 1
     period = next(iter(periods.values()))
-    source = Path(arguments.source)
     out = Path(arguments.out)
     for name, level in (("design.json", "ipp_top"), ("designs/ipp_slice.json", "ipp_slice")):
+        source = Path(arguments.top_source if arguments.top_source and level == "ipp_top" else arguments.source)
         design = json.loads((source / name).read_text())
         if design.get("top") != level:
             print(f"fast: FAIL {source / name} is not the design of {level}")

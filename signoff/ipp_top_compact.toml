@@ -1,9 +1,10 @@
 # Mousebird-IPP top sign-off configuration, release 2.0
 include = ["signoff/ipp_top.limits.toml", "signoff/ipp_top_compact.common.toml"]
-design = "build/srcfirst/design.json"
+design = "build/mends/design.json"
 
-# Release 1.2's sources, synthesized again and laid out on the derivative's
-# floorplan, after the top's timing ECO
+# Release 1.2's sources with the mends of the APB slave and the TAP,
+# synthesized again and laid out on the derivative's floorplan, after the
+# top's timing ECO
 [files]
 synth = "build/ipp_top_compact/synth/ipp_top.v"
 def = "build/ipp_top_compact/eco/ipp_top.def"

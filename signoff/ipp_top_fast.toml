@@ -2,9 +2,9 @@
 include = ["signoff/ipp_top.limits.toml", "signoff/ipp_top_fast.common.toml"]
 design = "build/fast/design.json"
 
-# Release 1.2's sources, synthesized and laid out at 833 ps on release
-# 2.0's floorplan, after the top's timing ECO; layout may name an earlier
-# stage's folder (-D)
+# Release 1.2's sources with the mends of the APB slave and the TAP,
+# synthesized and laid out at 833 ps on release 2.0's floorplan, after the
+# top's timing ECO; layout may name an earlier stage's folder (-D)
 [files]
 synth = "build/ipp_top_fast/synth/ipp_top.v"
 def = "$layout/ipp_top.def"
