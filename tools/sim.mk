@@ -440,3 +440,65 @@ sim-power-activity-top: $(POWER_CELLS) $(POWER_ROUTED64_COPY)/ipp_routed64_top_t
 	$(call power_activity,ipp_top,workload,$(POWER_SLICE_NETLIST) $(POWER_TOP_NETLIST) $(POWER_TOP_BENCH) +test=workload,ipp_top_tb.dut)
 	$(call power_activity,ipp_top,routed64,$(POWER_SLICE_NETLIST) $(POWER_TOP_NETLIST) $(POWER_ROUTED64_TOP_BENCH) $(ROUTED64_RATE),ipp_routed64_top_tb.dut)
 	$(call power_activity,ipp_top,mbist,$(POWER_SLICE_NETLIST) $(POWER_TOP_NETLIST) $(POWER_TOP_BENCH) +test=mbist,ipp_top_tb.dut)
+
+# Mends of the APB slave and the TAP
+#
+# Two benches that drive the pins of ipp_top themselves, because the top
+# harness always runs a scenario of its own and then ends the run. The RTL
+# with the mends must pass both, and release 1.2's RTL must fail both. The
+# netlist forms take SLICE_NETLIST and TOP_NETLIST and leave out the TAP
+# bench's check that reads the instruction register by name.
+MENDS_SIM_BUILD = $(SIM_BUILD)/mends
+MENDS_SIM_THREADS ?= 2
+MENDS_SIM_OPTIONS = --seed 1 --threads $(MENDS_SIM_THREADS) --build-threads $(MENDS_SIM_THREADS)
+MENDS_SOURCES = build/mends/src
+MENDS_BEFORE_SOURCES = build/srcfirst/src
+
+# The patched RTL of $(1), its package first, listed by the shell once the
+# sources are written
+mends_rtl_run = $(MENDS_SIM_OPTIONS) --timescale 1ns/1ps +period_ns=0.909 $(1)/rtl/ipp_pkg.sv \
+  $$(ls $(1)/rtl/*.sv | grep -v /ipp_pkg.sv) $(SIM_MACROS) $(SIM_RTL_CELLS)
+
+# The netlists under bench $(1), with the TAP's state flops started known as
+# in the other netlist runs
+mends_netlist_run = $(MENDS_SIM_OPTIONS) -DTAP_DUT=$(1).dut $(SIM_NETLIST_OPTIONS) +period_ns=$(SIM_PERIOD_NS) \
+  $(SIM_CELLS) $(SIM_MACROS) $(SLICE_NETLIST) $(TOP_NETLIST) $(TAP_START) --top ipp_tap_start
+
+# A pending table write through an APB reset and a core reset, in random
+# iterations drawn from ABORT_SEED
+ABORT_SEED ?= 1
+ABORT_TB = tests/sim/apb_reset_abort/ipp_apb_reset_abort_tb.sv
+ABORT_RUN = $(ABORT_TB) --top ipp_apb_reset_abort_tb +seed=$(ABORT_SEED)
+
+# The MBIST start flag and the instruction register loaded on the falling
+# tck edge, with tck then stopped
+TAP_UPDATE_TB = tests/sim/tap_update/ipp_tap_update_tb.sv
+TAP_UPDATE_RUN = $(TAP_UPDATE_TB) --top ipp_tap_update_tb
+
+.PHONY: sim-mends sim-apb-reset-abort sim-apb-reset-abort-before sim-apb-reset-abort-netlist \
+  sim-tap-update sim-tap-update-before sim-tap-update-netlist
+
+sim-mends: sim-apb-reset-abort sim-apb-reset-abort-before sim-tap-update sim-tap-update-before
+
+sim-apb-reset-abort: mends-sources
+	$(call sim_judge,$(call mends_rtl_run,$(MENDS_SOURCES)) $(ABORT_RUN),$(MENDS_SIM_BUILD)/apb_reset_abort.log,ABORT PASS)
+
+sim-apb-reset-abort-before: srcfirst-sources
+	$(call sim_refuse,$(call mends_rtl_run,$(MENDS_BEFORE_SOURCES)) \
+	  $(ABORT_RUN),$(MENDS_SIM_BUILD)/apb_reset_abort_before.log)
+
+sim-apb-reset-abort-netlist: $(SIM_CELLS)
+	$(call sim_judge,$(call mends_netlist_run,ipp_apb_reset_abort_tb) \
+	  $(ABORT_RUN),$(MENDS_SIM_BUILD)/apb_reset_abort_netlist.log,ABORT PASS)
+
+sim-tap-update: mends-sources
+	$(call sim_judge,-DRTL_PEEK $(call mends_rtl_run,$(MENDS_SOURCES)) \
+	  $(TAP_UPDATE_RUN),$(MENDS_SIM_BUILD)/tap_update.log,TAP UPDATE PASS)
+
+sim-tap-update-before: srcfirst-sources
+	$(call sim_refuse,-DRTL_PEEK $(call mends_rtl_run,$(MENDS_BEFORE_SOURCES)) \
+	  $(TAP_UPDATE_RUN),$(MENDS_SIM_BUILD)/tap_update_before.log)
+
+sim-tap-update-netlist: $(SIM_CELLS)
+	$(call sim_judge,$(call mends_netlist_run,ipp_tap_update_tb) \
+	  $(TAP_UPDATE_RUN),$(MENDS_SIM_BUILD)/tap_update_netlist.log,TAP UPDATE PASS)
