@@ -294,11 +294,13 @@ define flat_run
 endef
 
 # Flat timing of the latest top layout, or of the top and slice that FLAT_TOP
-# and SLICE_VIEWS_DIR name
+# and SLICE_VIEWS_DIR name, which fails unless setup and hold are met in all
+# eight sessions
 FLAT_TOP ?= $(firstword $(wildcard build/ipp_top/eco/ipp_top.def) build/ipp_top/final/ipp_top.def)
 FLAT_OUT ?= build/ipp_top/flat
 flat: $(FLAT_TOP) $(SLICE_VIEWS_DIR)/ipp_slice.def
 	$(call flat_run,$(dir $(FLAT_TOP)),$(FLAT_OUT))
+	@$(call flat_verdict,$(FLAT_OUT)/summary.txt)
 
 # Checks of the placed design against the floorplan and scan targets
 # The stage check reads each sign-off mode's constraints, which hold the test

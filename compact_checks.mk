@@ -24,7 +24,6 @@ flat-compact:
 	@$(call srcmac_inputs,$(CP_SLICE_FILES) $(CP_TOP_FILES))
 	$(MAKE) --no-print-directory flat FLAT_TOP=$(abspath $(CP_TOP_DIR))/ipp_top.def \
 	  SLICE_VIEWS_DIR=$(abspath $(CP_SLICE_DIR)) FLAT_OUT=$(CP_FLAT)
-	@$(call flat_verdict,$(CP_FLAT)/summary.txt)
 
 # The checks of the first die on the derivative's layouts, with its own
 # floorplan, feed points and spine pin order, and its outlines

@@ -49,7 +49,6 @@ flat-srcmac:
 	@$(call srcmac_inputs,$(SRCMAC_SLICE_FILES) $(SRCMAC_TOP_FILES))
 	$(MAKE) --no-print-directory flat FLAT_TOP=$(abspath $(SRCMAC_TOP_DIR))/ipp_top.def \
 	  SLICE_VIEWS_DIR=$(abspath $(SRCMAC_SLICE_DIR)) FLAT_OUT=$(SRCMAC_FLAT)
-	@$(call flat_verdict,$(SRCMAC_FLAT)/summary.txt)
 
 # Run the checks of release 1.0, and hold the chains to those of release
 # 1.0, going on after a failure

@@ -20,7 +20,6 @@ flat-fast: fast-flat-root
 	@$(call srcmac_inputs,$(FT_SLICE_FILES) $(FT_TOP_FILES))
 	$(MAKE) --no-print-directory flat FLAT_TOP=$(abspath $(FT_TOP_DIR))/ipp_top.def \
 	  SLICE_VIEWS_DIR=$(abspath $(FT_SLICE_DIR)) FLAT_OUT=$(FT_FLAT) FLAT_ROOT=$(FT_FLAT_ROOT) FLAT_SCRIPT=flow/fast/flat_timing.tcl
-	@$(call flat_verdict,$(FT_FLAT)/summary.txt)
 
 # The checks of release 2.0 on the grade's layouts, with release 2.0's
 # outlines and the grade's feed points and constraints

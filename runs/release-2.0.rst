@@ -37,8 +37,10 @@ runs one at a time through a lock:
    * - ``make flat``, ``make checks checks-cases sim-all shift-hold-proof
        shift-hold-proof-bad handoff-cases drop-maps``, ``make
        release-1.0-check``
-     - flat and checks PASS, every bad case fails; the six files of release
-       1.0: OK
+     - checks PASS, every bad case fails; the six files of release 1.0: OK.
+       ``make flat`` printed all eight sessions but judged none then; the
+       same layouts judged since meet setup and hold in all eight
+       (runs/mends.rst)
    * - ``make eco-all``, then ``signoff run signoff/ipp_slice_srcmac.toml
        --release -j 14``
      - ``SIGNOFF PASS ipp_slice_srcmac: 31 passed; not applicable: antenna,
