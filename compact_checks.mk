@@ -66,7 +66,8 @@ flat-compact-cases:
 	test $$? -eq 1 || { echo "checks: the case above did not fail on its figure"; exit 1; }
 
 # Simulate the final netlists as release 1.2 does: reset, scan, MBIST with
-# faults, and the group source test, which release 1.1's slice netlist must fail
+# faults, and the group source test, which release 1.1's slice netlist must
+# fail; then the tests of the mends
 CP_SIM = build/sim-compact
 CP_SIM_SETTINGS = SIM_BUILD=$(CP_SIM) SIM_BENCH_DIR=$(abspath $(CP_SRC)) \
   SLICE_FINAL=$(abspath $(CP_SLICE_DIR))/ipp_slice.v TOP_FINAL=$(abspath $(CP_TOP_DIR))/ipp_top.v \
@@ -79,7 +80,7 @@ sim-compact: srcfirst-sources
 	@mkdir -p $(CP_SIM)
 	sha256sum $(CP_SLICE_DIR)/ipp_slice.v $(CP_TOP_DIR)/ipp_top.v | tee $(CP_SIM)/netlists.sha256
 	$(MAKE) --no-print-directory -k sim-x-reset-netlist sim-scan sim-mbist-netlist sim-top-netlist \
-	  sim-top-netlist-refused $(CP_SIM_SETTINGS)
+	  sim-top-netlist-refused sim-apb-reset-abort-netlist sim-tap-update-netlist $(CP_SIM_SETTINGS)
 	sha256sum -c $(CP_SIM)/netlists.sha256
 
 # Prove the shift hold exception on the derivative

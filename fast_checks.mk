@@ -50,8 +50,9 @@ flat-fast-cases:
 	test $$? -eq 1 || { echo "checks: the case above did not fail on its figure"; exit 1; }
 
 # Simulate the final netlists as release 2.0 does, with the core clock at
-# the grade's period: reset, scan, MBIST with faults, and the group source
-# test, which release 1.1's slice netlist must fail
+# the grade's period: reset, scan, MBIST with faults, the group source
+# test, which release 1.1's slice netlist must fail, and the tests of the
+# mends
 FT_SIM = build/sim-fast
 FT_SIM_SETTINGS = SIM_BUILD=$(FT_SIM) SIM_BENCH_DIR=$(abspath $(CP_SRC)) SIM_PERIOD_NS=$(FT_PERIOD_NS) \
   SLICE_FINAL=$(abspath $(FT_SLICE_DIR))/ipp_slice.v TOP_FINAL=$(abspath $(FT_TOP_DIR))/ipp_top.v \
@@ -64,7 +65,7 @@ sim-fast: srcfirst-sources
 	@mkdir -p $(FT_SIM)
 	sha256sum $(FT_SLICE_DIR)/ipp_slice.v $(FT_TOP_DIR)/ipp_top.v | tee $(FT_SIM)/netlists.sha256
 	$(MAKE) --no-print-directory -k sim-x-reset-netlist sim-scan sim-mbist-netlist sim-top-netlist \
-	  sim-top-netlist-refused $(FT_SIM_SETTINGS)
+	  sim-top-netlist-refused sim-apb-reset-abort-netlist sim-tap-update-netlist $(FT_SIM_SETTINGS)
 	sha256sum -c $(FT_SIM)/netlists.sha256
 
 # Prove the shift hold exception on the grade, with its constraints

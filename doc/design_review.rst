@@ -17,7 +17,9 @@ plan, which moves that rule ahead of a port-VLAN miss in metal alone, and row
 M4 from a reading of its first release run. Rows D1 to D5 come from the
 review of the release 2.0 plan, which puts release 1.2's function on a
 smaller die. Rows G1 to G4 come from the review of the release 2.1 plan, a
-1.2 GHz speed grade of that die.
+1.2 GHz speed grade of that die. Rows F1 to F3 are faults found in the
+signed-off releases, mended in the top's RTL of releases 2.0 and 2.1 and in
+the flow.
 
 The last column names the covering run. The slice bench's runs are
 ``workload``, ``bridged64``, ``latency``, ``backpressure`` (the ``dec_ready``
@@ -486,6 +488,34 @@ power-up, since sign-off takes at most twelve runs.
        locked bench's ``resets`` run fails at 833 ps. The trial measured the
        layouts at minutes a level (runs/fast-trial.rst), and ``make
        signoff`` runs the grade's chain first.
+   * - F1
+     - A write pending over an APB reset, during MBIST for instance, was
+       ended by the next core reset without the aborted bit, because the
+       APB reset cleared the flag that marks a write started here while the
+       request stayed high. Software took a write that never happened for
+       done.
+     - high
+     - The APB reset keeps the flag while the request is high. A request
+       left high at power-up still ends without the bit when the core reset
+       ends it while the APB reset lasts, which bring-up ensures.
+     - ``make sim-apb-reset-abort`` (RTL and final netlists) passes, and
+       fails on release 1.2's RTL
+   * - F2
+     - The TAP loaded the MBIST start flag and the instruction register at
+       the rising edge of ``tck`` that leaves Update-DR and Update-IR, half
+       a period after the falling edge at which IEEE 1149.1 latches them, so
+       with ``tck`` stopped low after Update-DR MBIST did not start.
+     - low
+     - Both load at the falling edge of ``tck`` in their Update state.
+     - ``make sim-tap-update`` (RTL and final netlists) passes, and fails on
+       release 1.2's RTL
+   * - F3
+     - ``make flat`` never compared the WNS that it printed with zero, and
+       the first die's chain of ``make signoff`` ran it bare.
+     - medium
+     - The target ends with the verdict of the other releases' flat steps.
+     - ``make flat`` on release 1.0's layouts passes (runs/mends.rst); the
+       verdict's bad case is in ``make checks-srcmac-cases``
 
 Surviving mutants
 -----------------

@@ -133,19 +133,19 @@ ipp_top_compact,bench_routed80_line_rate_pct,100
 ipp_top_compact,bench_routed_latency_cycles,23
 ipp_top_compact,bench_traffic_end_ns,11210.2
 ipp_top_compact,bench_traffic_start_ns,7191.6
-ipp_top_compact,cell_area_um2,3137.89
+ipp_top_compact,cell_area_um2,3203.77
 ipp_top_compact,core_area_um2,96321.2
 ipp_top_compact,die_area_um2,97746.6
 ipp_top_compact,excepted_endpoints,1491
 ipp_top_compact,exceptions,17
-ipp_top_compact,hold_slack_ns,0.01737
+ipp_top_compact,hold_slack_ns,0.017187
 ipp_top_compact,max_delays_ns,0.909
 ipp_top_compact,period_ns,0.909
-ipp_top_compact,power_mw,278.376
-ipp_top_compact,setup_slack_ns,0.051916
-ipp_top_compact,synth_cells,11849
+ipp_top_compact,power_mw,278.688
+ipp_top_compact,setup_slack_ns,0.017728
+ipp_top_compact,synth_cells,11900
 ipp_top_compact,timed_endpoints,36982
-ipp_top_compact,wire_length_um,552915
+ipp_top_compact,wire_length_um,553358
 ipp_top_fast,bench_bridged64_line_rate_pct,100
 ipp_top_fast,bench_bridged_latency_cycles,13
 ipp_top_fast,bench_mbist_window_end_ns,14183.4
