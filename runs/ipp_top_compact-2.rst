@@ -14,8 +14,8 @@ The ECO session read setup +11.0 ps and hold +1.6 ps before repair and left
 both (setup above its margin, no output port below 10 ps of flat hold), then
 padded shift-mode hold from +1.6 to +17.3 ps; 2,553 hold cells by name.
 
-``signoff run signoff/ipp_top_compact.toml --record -j 14`` took 33 minutes
-(05:22 to 05:55 UTC, 2026-12-22)::
+``signoff run signoff/ipp_top_compact.toml --record -j 14`` took 30 minutes
+(05:22 to 05:52 UTC, 2026-12-22)::
 
    PASS  slack        72 of 72 items passed, 157 s
    PASS  crossings    13 of 13 items passed, 201 s

@@ -154,19 +154,19 @@ ipp_top_fast,bench_routed80_line_rate_pct,100
 ipp_top_fast,bench_routed_latency_cycles,23
 ipp_top_fast,bench_traffic_end_ns,10874.4
 ipp_top_fast,bench_traffic_start_ns,7191.7
-ipp_top_fast,cell_area_um2,2923.46
+ipp_top_fast,cell_area_um2,3173.23
 ipp_top_fast,core_area_um2,96321.2
 ipp_top_fast,die_area_um2,97746.6
 ipp_top_fast,excepted_endpoints,1491
 ipp_top_fast,exceptions,17
-ipp_top_fast,hold_slack_ns,0.017086
+ipp_top_fast,hold_slack_ns,0.015222
 ipp_top_fast,max_delays_ns,0.833
 ipp_top_fast,period_ns,0.833
-ipp_top_fast,power_mw,302.213
-ipp_top_fast,setup_slack_ns,0.023996
-ipp_top_fast,synth_cells,11602
+ipp_top_fast,power_mw,303.89
+ipp_top_fast,setup_slack_ns,0.014416
+ipp_top_fast,synth_cells,11635
 ipp_top_fast,timed_endpoints,36982
-ipp_top_fast,wire_length_um,556779
+ipp_top_fast,wire_length_um,537146
 ipp_top_srcfirst,bench_bridged64_line_rate_pct,100
 ipp_top_srcfirst,bench_bridged_latency_cycles,13
 ipp_top_srcfirst,bench_mbist_window_end_ns,14223.9
