@@ -50,12 +50,14 @@ module ipp_apb_reset_abort_tb;
   int seed = 1;
   int iterations = 10;
   int limit_us = 300;
+  int release_pclk = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("iterations=%d", iterations));
     void'($value$plusargs("limit_us=%d", limit_us));
+    void'($value$plusargs("release_pclk=%d", release_pclk));
   end
 
   // Clocks: clk from the run's period, pclk at 10 ns and tck at 40 ns, all free-running
@@ -86,9 +88,16 @@ module ipp_apb_reset_abort_tb;
   end
 
   int edge_count = 0;
+  int pclk_count = 0;
+  realtime pclk_rise_ns = 0.0;
 
   always @(posedge clk)
     edge_count <= edge_count + 1;
+
+  always @(posedge pclk) begin
+    pclk_count <= pclk_count + 1;
+    pclk_rise_ns <= $realtime;
+  end
 
   // Quiet inputs: no traffic, no scan, every decision taken
   initial begin
@@ -491,9 +500,152 @@ module ipp_apb_reset_abort_tb;
       $display("iteration %0d: %0d errors", iteration, errors - errors_before);
   endtask
 
+  // Power-up with the slave's table-write request and its own-write flag high,
+  // then the bring-up of the integration notes
+
+  // True when a falling clk edge now would meet a rising pclk edge
+  function automatic bit near_pclk_rise();
+    realtime since = $realtime - pclk_rise_ns;
+    return since < 0.05 || since > 9.95;
+  endfunction
+
+  task automatic powerup_iteration();
+`ifdef RTL_PEEK
+    int core_cycles;
+    int release_count;
+    int wait_cycles;
+    int edge_a;
+    int pclk_a;
+    int pclk_low;
+    realtime a_ns;
+    realtime release_ns;
+    realtime fall_ns;
+    logic request;
+    logic owned;
+    logic ack_before;
+    logic held_before;
+    logic slave_reset_before;
+    logic [31:0] status;
+    int errors_before = errors;
+
+    // Draw the iteration's counts
+    core_cycles = $urandom_range(40, 1);
+    release_count = release_pclk > 0 ? release_pclk : $urandom_range(20, 8);
+
+    // Keep the wait short. After six or more core cycles the running core of a later
+    // iteration takes the forced request and acknowledges it before its reset.
+    wait_cycles = $urandom_range(3, 1);
+    $display("powerup %0d: rst_n low at %0d core edges, apb_presetn released %0d pclk cycle%s after edge A%s, %s",
+             iteration, core_cycles, release_count, release_count == 1 ? "" : "s",
+             release_count < 8 ? " (short of the bring-up's 8)" : "",
+             $sformatf("resets asserted %0d core cycle%s after the force ends", wait_cycles,
+                       wait_cycles == 1 ? "" : "s"));
+
+    // Force the request and the flag high, then leave them to the slave
+    if (iteration > 1)
+      @(negedge pclk);
+    force dut.u_apb_slave.write_request = 1'b1;
+    force dut.u_apb_slave.write_owned = 1'b1;
+    @(posedge pclk);
+    #0.5;
+    release dut.u_apb_slave.write_request;
+    release dut.u_apb_slave.write_owned;
+
+    // Assert both resets at a falling clk edge away from any rising pclk edge, so that
+    // apb_presetn never changes at a pclk sampling instant
+    repeat (wait_cycles) @(negedge clk);
+    while (near_pclk_rise())
+      @(negedge clk);
+    request = dut.u_apb_slave.write_request;
+    owned = dut.u_apb_slave.write_owned;
+    $display("powerup %0d: write_request %b, write_owned %b at %0.3f ns, just before bring-up", iteration,
+             request, owned, $realtime);
+    if (request !== 1'b1 || owned !== 1'b1)
+      fail($sformatf("forced state lost before bring-up: write_request %b, write_owned %b", request, owned));
+    rst_n = 0;
+    apb_presetn = 0;
+    edge_a = edge_count + 1;
+    @(posedge clk);
+    a_ns = $realtime;
+    pclk_a = pclk_count;
+
+    // Release both resets, reset the TAP and watch the request fall
+    fork
+      begin
+        repeat (core_cycles) @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        #(release_count * 10.0);
+        @(negedge pclk);
+        apb_presetn = 1;
+        release_ns = $realtime;
+        pclk_low = pclk_count - pclk_a;
+      end
+      tap_reset();
+      begin
+        fall_ns = 0.0;
+        while (fall_ns == 0.0 && $realtime - a_ns < 2000.0) begin
+          @(posedge pclk);
+          ack_before = dut.u_apb_slave.write_ack_sync;
+          held_before = dut.u_apb_slave.core_held_sync;
+          slave_reset_before = !dut.u_apb_slave.logic_reset_n;
+          #0.1;
+          if (dut.u_apb_slave.write_request !== 1'b1)
+            fall_ns = $realtime - 0.1;
+        end
+      end
+    join
+    $display("powerup %0d: rst_n sampled low from edge %0d, apb_presetn released %0.1f ns after it and %s",
+             iteration, edge_a, release_ns - a_ns,
+             $sformatf("sampled low at %0d rising pclk edge%s from edge %0d on", pclk_low,
+                       pclk_low == 1 ? "" : "s", edge_a));
+    if (fall_ns == 0.0)
+      fail("write_request still high 2 us after edge A");
+    else
+      $display("powerup %0d: write_request fell %0.1f ns after edge A with write_ack_sync %b, %s",
+               iteration, fall_ns - a_ns, ack_before, $sformatf("core_held_sync %b, %s", held_before,
+               slave_reset_before ? "the slave in reset" : "the slave out of reset"));
+
+    // Fail an iteration whose forced request the running core took and acknowledged, because
+    // the request then ends without the core reset and the power-up case is not shown
+    if (ack_before === 1'b1)
+      fail("the core acknowledged the forced request before its reset ended it");
+
+    // Poll STATUS until the core is out of reset
+    poll_status(32'h4, 32'h0, 40, "power-up bring-up", status);
+    $display("powerup %0d: STATUS %h once bit 2 reads 0", iteration, status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("power-up bring-up: STATUS %h, expected 0 in bits 2:0", status));
+    if (errors == errors_before)
+      $display("powerup %0d: pass", iteration);
+    else
+      $display("powerup %0d: %0d errors", iteration, errors - errors_before);
+`else
+    fail("the power-up run forces the APB slave's flops by name, which needs RTL_PEEK");
+`endif
+  endtask
+
+  // Leave both resets released at power-up, so that the bring-up asserts them
+  task automatic run_powerup();
+    $display("apb_reset_abort: power-up run, seed %0d, %0d iterations, clock %0.3f ns", seed, iterations,
+             period_ns);
+    rst_n = 1;
+    apb_presetn = 1;
+    for (iteration = 1; iteration <= iterations; iteration++)
+      powerup_iteration();
+  endtask
+
+  string verdict_name = "ABORT";
+
   initial begin
     #0;
     void'($urandom(seed));
+    if ($test$plusargs("powerup")) begin
+      verdict_name = "POWERUP";
+      run_powerup();
+      finish();
+    end
     $display("apb_reset_abort: seed %0d, %0d iterations, clock %0.3f ns", seed, iterations, period_ns);
 
     // Run the control first, then iterations with the APB reset
@@ -504,10 +656,10 @@ module ipp_apb_reset_abort_tb;
 
   task automatic finish();
     if (errors == 0) begin
-      $display("ABORT PASS");
+      $display("%s PASS", verdict_name);
     end else begin
       $error("APB reset abort run: %0d errors", errors);
-      $display("ABORT FAIL: %s (%0d errors)", first_error, errors);
+      $display("%s FAIL: %s (%0d errors)", verdict_name, first_error, errors);
     end
     $finish;
   endtask
