@@ -470,15 +470,22 @@ ABORT_SEED ?= 1
 ABORT_TB = tests/sim/apb_reset_abort/ipp_apb_reset_abort_tb.sv
 ABORT_RUN = $(ABORT_TB) --top ipp_apb_reset_abort_tb +seed=$(ABORT_SEED)
 
+# The same bench's power-up run, RTL only: the slave's write request and its
+# own-write flag forced high at power-up, then the bring-up of the integration
+# notes, in five iterations
+POWERUP_RUN = -DRTL_PEEK $(ABORT_RUN) +powerup +iterations=5
+
 # The MBIST start flag and the instruction register loaded on the falling
 # tck edge, with tck then stopped
 TAP_UPDATE_TB = tests/sim/tap_update/ipp_tap_update_tb.sv
 TAP_UPDATE_RUN = $(TAP_UPDATE_TB) --top ipp_tap_update_tb
 
 .PHONY: sim-mends sim-apb-reset-abort sim-apb-reset-abort-before sim-apb-reset-abort-netlist \
+  sim-apb-reset-abort-powerup sim-apb-reset-abort-powerup-before sim-apb-reset-abort-powerup-short \
   sim-tap-update sim-tap-update-before sim-tap-update-netlist
 
-sim-mends: sim-apb-reset-abort sim-apb-reset-abort-before sim-tap-update sim-tap-update-before
+sim-mends: sim-apb-reset-abort sim-apb-reset-abort-before sim-apb-reset-abort-powerup \
+  sim-apb-reset-abort-powerup-before sim-apb-reset-abort-powerup-short sim-tap-update sim-tap-update-before
 
 sim-apb-reset-abort: mends-sources
 	$(call sim_judge,$(call mends_rtl_run,$(MENDS_SOURCES)) $(ABORT_RUN),$(MENDS_SIM_BUILD)/apb_reset_abort.log,ABORT PASS)
@@ -490,6 +497,22 @@ sim-apb-reset-abort-before: srcfirst-sources
 sim-apb-reset-abort-netlist: $(SIM_CELLS)
 	$(call sim_judge,$(call mends_netlist_run,ipp_apb_reset_abort_tb) \
 	  $(ABORT_RUN),$(MENDS_SIM_BUILD)/apb_reset_abort_netlist.log,ABORT PASS)
+
+sim-apb-reset-abort-powerup: mends-sources
+	$(call sim_judge,$(call mends_rtl_run,$(MENDS_SOURCES)) \
+	  $(POWERUP_RUN),$(MENDS_SIM_BUILD)/apb_reset_abort_powerup.log,POWERUP PASS)
+
+# Release 1.2 clears the own-write flag at every APB reset, so its RTL must
+# pass the power-up run as well and is judged, not refused
+sim-apb-reset-abort-powerup-before: srcfirst-sources
+	$(call sim_judge,$(call mends_rtl_run,$(MENDS_BEFORE_SOURCES)) \
+	  $(POWERUP_RUN),$(MENDS_SIM_BUILD)/apb_reset_abort_powerup_before.log,POWERUP PASS)
+
+# The bad input: apb_presetn released one pclk cycle after rst_n is first
+# sampled low, short of the bring-up's eight, which must read the aborted flag
+sim-apb-reset-abort-powerup-short: mends-sources
+	$(call sim_refuse,$(call mends_rtl_run,$(MENDS_SOURCES)) \
+	  $(POWERUP_RUN) +release_pclk=1,$(MENDS_SIM_BUILD)/apb_reset_abort_powerup_short.log)
 
 sim-tap-update: mends-sources
 	$(call sim_judge,-DRTL_PEEK $(call mends_rtl_run,$(MENDS_SOURCES)) \
