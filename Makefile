@@ -373,8 +373,9 @@ ci:
 # metal-only ECO on those) and the release 2.0 derivative. Their whole
 # sign-off runs take turns through a lock, and each step's start and end go
 # to its chain's log. The netlist simulations of release 2.0 and 2.1 come
-# last, because their refused run reads release 1.1's slice. SIGNOFF_ARGS may
-# add --release or the cores (-j).
+# last, because their refused run reads release 1.1's slice, and then the
+# mends' simulations on the RTL with and without them. SIGNOFF_ARGS may add
+# --release or the cores (-j).
 SIGNOFF_ARGS ?=
 SIGNOFF_CHAINS = build/signoff-chains
 SIGNOFF_CHAIN_NAMES = fast first compact
@@ -396,6 +397,7 @@ signoff:
 	done; exit $$status
 	@$(call step,$(MAKE) sim-compact)
 	@$(call step,$(MAKE) sim-fast)
+	@$(call step,$(MAKE) sim-mends)
 
 signoff-first:
 	@$(call step,$(MAKE) LEVEL=ipp_slice final views)
