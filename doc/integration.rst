@@ -719,7 +719,10 @@ Release 2.0
 Release 2.0 is release 1.2's function on a smaller die. Ports, pin edges,
 pin order along each edge, clocks, modes, latency, rate, register map and
 test protocol are release 1.2's; the layouts, the outline, the bump plan,
-the supply grid and the clock insertion are new. Take every view from the
+the supply grid and the clock insertion are new. Its top carries the mends
+of the APB slave and the TAP (interface document, sections APB reset and
+TAP), so take the hand-off built from the mended sources, not that of the
+release run of commit ``46f14a8``. Take every view from the
 release 2.0 hand-off (``make handoff-compact``, in ``build/handoff-2.0/``),
 which has the same form as release 1.0's above, with the scan description,
 the spine pin order and both levels' spare lists. The spine pin order is
@@ -755,11 +758,11 @@ the spine pin order and both levels' spare lists. The spine pin order is
 
 Both levels keep signals on M1 to M7 and the power mesh alone on M8 and M9,
 so you must leave all layers over the block to it. The static drop that
-the sign-off runs measure at the workload is 1.048% (VDD) and 1.228% (VSS)
-at the top and 0.164% and 0.150% in the slice (runs ipp_top_compact-1 and
+the sign-off runs measure at the workload is 1.048% (VDD) and 1.230% (VSS)
+at the top and 0.164% and 0.150% in the slice (runs ipp_top_compact-2 and
 ipp_slice_compact-1); ``make checks-compact`` adds them at 1.25 times the
 workload against the same 3% a rail. Power is that of release 1.2 within
-0.1%: 33.08 mW a slice and 278.38 mW for the top in traffic.
+0.1%: 33.08 mW a slice and 278.69 mW for the top in traffic.
 
 Release 2.1
 -----------
@@ -776,12 +779,12 @@ Take every view from the release 2.1 hand-off (``make handoff-fast``, in
 The spine pin order is ``doc/spine_pins_fast.txt``; the pins and their
 order are release 2.0's, the nets that reach them the grade's own.
 
-Power in the locked traffic rises to 36.01 mW a slice and 302.21 mW for the
-top (runs ipp_slice_fast-1 and ipp_top_fast-1), and the static drop to
-1.141% (VDD) and 1.338% (VSS) at the top and 0.174% and 0.136% in the
+Power in the locked traffic rises to 36.01 mW a slice and 303.89 mW for the
+top (runs ipp_slice_fast-1 and ipp_top_fast-2), and the static drop to
+1.140% (VDD) and 1.339% (VSS) at the top and 0.174% and 0.136% in the
 slice. All-routed 64-byte traffic and all-macro MBIST draw no more
 (``make power-fast``), so ``make checks-fast`` adds the two levels at 1.25
-times the locked workload: 1.643% and 1.842% against 3%.
+times the locked workload: 1.643% and 1.844% against 3%.
 
 The grade's top is not signed off. The locked top bench's ``resets`` run
 stops at 833 ps on the bench's own window check, because its APB

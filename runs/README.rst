@@ -358,3 +358,47 @@ in the files named in the first column.
      - not read
      - 0 (394,261 stock markers not judged)
      - 97,747 um2; drop 1.141% VDD, 1.338% VSS; 1,385 hold buffers
+   * - mends, release 1.2's RTL with the mends, and release 1.0's flat
+       timing judged
+     - both
+     - the mends' simulations on the RTL with and without them; release
+       1.0's layouts rebuilt and timed flat
+     - flat +21.1 (release 1.0)
+     - 0
+     - flat +13.0 (FF, release 1.0)
+     - n/a
+     - n/a
+     - abort and TAP update benches pass with the mends and fail on
+       release 1.2's RTL
+   * - ipp_top_compact-2, release 2.0 top with the mends
+     - ipp_top
+     - derivative top from the mended sources to GDS and timing ECO, whole
+       sign-off: SIGNOFF PASS
+     - +17.7 (func SS); flat +10.4
+     - 0
+     - +17.2 (FF); flat +4.1
+     - not read
+     - 0 (392,119 stock markers not judged)
+     - 97,747 um2; drop 1.048% VDD, 1.230% VSS
+   * - ipp_top_fast-2, release 2.1 top with the mends
+     - ipp_top
+     - grade top from the mended sources to GDS and timing ECO at 833 ps,
+       whole sign-off: SIGNOFF OPEN on the locked resets run
+     - +14.4 (func SS); flat +23.9, +4.2 in capture
+     - 0
+     - +15.2 (FF); flat +14.2
+     - not read
+     - 0 (389,942 stock markers not judged)
+     - 97,747 um2; drop 1.140% VDD, 1.339% VSS; 2,816 hold buffers
+   * - mends rebuild, both grades from an empty build folder on another
+       machine
+     - both
+     - ``make signoff-compact`` with the release bars and ``make
+       signoff-fast`` (runs/mends.rst): SIGNOFF PASS at both levels of
+       release 2.0; release 2.1's slice PASS, top OPEN on the pending items
+     - as ipp_top_compact-2 and ipp_top_fast-2
+     - 0
+     - as ipp_top_compact-2 and ipp_top_fast-2
+     - not read
+     - 0 (stock markers not judged)
+     - records 22 of 22 and 23 of 23 in all four runs

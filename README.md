@@ -19,7 +19,10 @@ spares. Release 2.0 puts release 1.2's function, unchanged, on a compact
 die: a 96 x 88 um slice and a 439.884 x 222.21 um top, 21.4% less area
 than the first die, with an outline chosen by a trial of the supply grid. Release 2.1 is a speed grade of that
 die at 1.2 GHz (833 ps), so that all-routed 64-byte traffic holds line
-rate.
+rate. Releases 2.0 and 2.1 carry two mends of the top's RTL: a table write
+that an APB reset finds pending is reported as aborted when a core reset
+ends it, and the TAP loads the MBIST start flag and its instruction at the
+falling edge of `tck` in the Update states.
 
 ![ipp_top routed: eight slices in two rows about the spine](runs/ipp_top.png)
 
@@ -30,26 +33,41 @@ LEVEL=ipp_top BUILD=build/ipp_top_srcmac IMAGE_FROM=final
 IMAGE_PNG=runs/ipp_top.png image`; `IMAGE_FROM=eco` without `BUILD` draws
 release 1.0's).
 
-**Status: releases 1.2 and 2.0 signed off.** Both are commit `46f14a8`:
+**Status: release 2.0 with the mends signed off; releases 1.0 to 1.2 as
+released.** Release 2.0's top, built from the mended sources at commit
+`8b53b8d`, is SIGNOFF PASS (ipp_top_compact-2), and its slice, byte for
+byte release 2.0's, is SIGNOFF PASS again; flat timing, the checks, the
+netlist simulations, the shift hold proof and the hand-off pass on those
+layouts (see "Mends" below). Its figures are from the layouts of commit
+`5f30ca3`. Rebuilt from an empty build folder on another machine, both
+levels came out with the same slacks, cells, wire length and power, and
+passed with the release bars (`make signoff-compact SIGNOFF_ARGS="--release
+-j 7"`, runs/mends.rst). Releases
+1.0 to 1.2 and release 2.0 without the mends are commit `46f14a8`:
 `make signoff SIGNOFF_ARGS="--release -j 14"` from a clean clone of it,
 with an empty build folder, rebuilt releases 1.0, 1.1, 1.2 and 2.0 and gave
 SIGNOFF PASS with the release bars on all eight configurations, with
 release 1.0's, 1.1's and 1.2's files byte for byte their checksums
-(runs/release-2.0.rst, 3 hours 54 minutes on 14 cores). The release 1.2
-top now signs off without a frozen table: its configuration should never have had one, since
-its layout is release 1.1's byte for byte (runs/release-1.2.rst). Release
-1.1 is commit `83afa83` (runs/release-1.1.rst) and release 1.0 commit
-`54fe74b` (runs/release-1.0.rst). Figures below name the run that gave
-them. See "Closed and open" below.
+(runs/release-2.0.rst, 3 hours 54 minutes on 14 cores). They keep both
+faults. The release 1.2 top signs off without a frozen table: its
+configuration should never have had one, since its layout is release 1.1's
+byte for byte (runs/release-1.2.rst). Release 1.1 is commit `83afa83`
+(runs/release-1.1.rst) and release 1.0 commit `54fe74b`
+(runs/release-1.0.rst). Figures below name the run that gave them. See
+"Closed and open" below.
 
-**Release 2.1 (1.2 GHz) is not signed off.** Its layouts meet 833 ps at
-both levels and flat in all four modes, and its slice is SIGNOFF PASS
-(ipp_slice_fast-1). Its top is SIGNOFF OPEN (ipp_top_fast-1): the locked
-top bench's `resets` run stops at 833 ps on the bench's own window check,
-and the gate-level, coverage and mutant items that run it stop with it
-(signoff/pending). No release run was made. Its figures are from commit
-`f6257b3`'s layouts, and `make ci` passed from a clean clone of `6b197f6`
-with an empty HOME in 32 min 35 s (at `90111b8` in 28 min 58 s).
+**Release 2.1 (1.2 GHz) is not signed off.** It carries the mends. Its
+layouts meet 833 ps at both levels and flat in all four modes, and its
+slice is SIGNOFF PASS (ipp_slice_fast-1, passed again on the rebuilt slice).
+Its top, built again with the mends, is SIGNOFF OPEN (ipp_top_fast-2): the
+locked top bench's `resets` run stops at 833 ps on the bench's own window
+check, and the gate-level, coverage and mutant items that run it stop with
+it (signoff/pending). No release run was made. Its top's figures are from
+the layouts of commit `5f30ca3`, its slice's from those of `f6257b3`; both
+levels, rebuilt from an empty build folder on another machine, gave the
+same figures and verdicts again (`make signoff-fast`). `make
+ci` passed from a clean clone of `5f30ca3` with an empty HOME in 51 min 3 s,
+beside the whole runs of both grades' tops.
 
 ## Release 1.1
 
@@ -140,6 +158,9 @@ VARIANT=compact IMAGE_FROM=eco IMAGE_PNG=runs/ipp_top_compact.png image`);
 runs/ipp_slice_compact.png shows the slice, its gateway MAC above the
 interface macro at the east end of the band.
 
+The top's figures in this table are those of release 2.0 without the
+mends (ipp_top_compact-1); the section Mends below gives the mended top's.
+
 | Figure | Release 1.2 | Release 2.0 | Run (2.0) |
 |---|---|---|---|
 | Slice die | 111.348 x 100.98 um, 11,243.9 um2 | 96 x 88 um, 8,448 um2 (-24.9%) | ipp_slice_compact-1 |
@@ -206,6 +227,10 @@ layout before (runs/ipp_top_fast-1.rst):
 SLVT was not needed beyond what repair chose (1.8% in the slice, 9.9%
 in the top, 3.1% over the block), no RTL changed, and the outline stayed.
 
+The tops' figures in this table are those of the layouts before the mends
+(ipp_top_compact-1 and ipp_top_fast-1); the section Mends below gives the
+mended tops'.
+
 | Figure | Release 2.0 | Release 2.1 | Run (2.1) |
 |---|---|---|---|
 | Core clock | 909 ps | 833 ps | design files, goals of both whole runs |
@@ -246,14 +271,89 @@ stop on it. `signoff/pending` lists the five items, so the top reads
 SIGNOFF OPEN; the locked bench or its cases must change before release 2.1
 can pass with the release bars, and no release run was made.
 
+## Mends
+
+Two faults of the top's RTL, which releases 1.2, 2.0 and 2.1 share, are
+mended in `eco/mends.patch`, which make applies on top of release 1.2's two
+patches to a copy of its own (`make mends-sources`, in `build/mends/src`).
+The patch changes only the APB slave and the TAP, so the slices keep
+release 1.2's sources and only the tops of releases 2.0 and 2.1 are built
+again (review rows F1 and F2; runs/mends.rst).
+
+- A table write that an APB reset finds pending, as one started during
+  MBIST is, was ended by the next core reset without STATUS bit 1, so
+  software took a write that never happened for done. The APB reset now
+  keeps the write marked as started while its request is high. A request
+  that power-up leaves high still ends without the bit when the core reset
+  ends it during the APB reset, which bring-up ensures (integration notes,
+  Bring-up).
+- The TAP loaded the MBIST start flag and the instruction register at the
+  rising edge of `tck` that leaves Update-DR and Update-IR, half a period
+  late, so with `tck` stopped low after Update-DR MBIST did not start. Both
+  now load at the falling edge in the Update state.
+
+A third fault was in the flow: `make flat`, which the first die's chain
+runs, never compared the slacks it printed with zero. It now ends with the
+same verdict as the other releases' flat steps (review row F3), and release
+1.0's layouts meet it.
+
+| Check | Without the mends (release 1.2's RTL) | With the mends | Run |
+|---|---|---|---|
+| Pending write through an APB reset, then a core reset (ten iterations, seed 1) | fails: STATUS 0 after the core reset | passes on the RTL and on the final netlists of releases 2.0 and 2.1 | `make sim-apb-reset-abort`, `sim-apb-reset-abort-before`, `sim-compact`, `sim-fast` |
+| MBIST start with `tck` stopped after the falling edge in Update-DR | fails: `dsc_ready` still high 300 edges later | passes: `dsc_ready` low 7 edges later, on the RTL and on both final netlists | `make sim-tap-update`, `sim-tap-update-before`, `sim-compact`, `sim-fast` |
+| Locked top bench at 909 ps | 17 of 17 (ipp_top_compact-1) | 17 of 17 | ipp_top_compact-2 |
+| Release 1.0's flat timing, judged | | PASS: setup +21.1 ps at SS, +692.0 ps in shift; hold +22.6 ps at SS, +13.0 ps at FF | `make flat` |
+
+| Release 2.0's top | Without the mends (ipp_top_compact-1) | With the mends (ipp_top_compact-2) |
+|---|---|---|
+| Verdict | SIGNOFF PASS with the release bars | SIGNOFF PASS, and again with the release bars on a rebuild |
+| Setup at SS | +51.916 ps, a `dec_ready` port path | +17.728 ps, the MBIST first-fail encoder inside the top |
+| Hold at FF | +17.370 ps | +17.187 ps |
+| Flat timing, four modes | setup +27.0 ps at SS, +632.9 ps in shift; hold +6.7 ps at SS, +4.1 ps at FF | setup +10.4 ps at SS, +655.1 ps in shift; hold +6.7 ps at SS, +4.1 ps at FF (`make flat-compact`) |
+| Static drop, VDD and VSS | 1.048%, 1.228% | 1.048%, 1.230% |
+| Combined drop at 1.25 times the workload | 1.515%, 1.723% | 1.515%, 1.725% (`make checks-compact`) |
+| Port registers within 30 ps of their mean (flat) | 17.4 ps at SS, 15.4 ps at FF | 11.7 ps at SS, 11.0 ps at FF (`make checks-compact`) |
+| Power, locked workload (TT) | 278.38 mW | 278.69 mW |
+| Top's own cells routed, wire length | 22,237, 552,915 um | 22,755, 553,358 um |
+| Coverage, mutants | 99.7% lines, 99.5% branches; 30/30, 20/20 | the same |
+
+| Release 2.1's top | Without the mends (ipp_top_fast-1) | With the mends (ipp_top_fast-2) |
+|---|---|---|
+| Verdict | SIGNOFF OPEN on the locked `resets` run | the same, with the same 120 window misses |
+| Setup at SS | +23.996 ps, `dsc_data[1020]` into slice 7 | +14.416 ps, `dsc_data[1022]` into slice 7 |
+| Hold at FF | +17.086 ps | +15.222 ps |
+| Flat timing, four modes | setup +23.6 ps at SS (func, mbist), +4.2 ps (capture), +549.7 ps in shift; hold +33.9 ps at SS, +14.2 ps at FF | setup +23.9 ps (func, mbist), +4.2 ps (capture), +489.6 ps in shift; hold +33.9 ps at SS, +14.2 ps at FF (`make flat-fast`) |
+| Far ports of slices 3 and 7 at SS | +30.5 and +23.6 ps in, +46.1 and +35.7 ps out | +41.1 and +33.4 ps in, +54.0 and +53.3 ps out (`make far-ports-fast`) |
+| Static drop, VDD and VSS | 1.141%, 1.338% | 1.140%, 1.339% |
+| Combined drop at 1.25 times the heavier workload | 1.643%, 1.842% | 1.643%, 1.844% (`make checks-fast`) |
+| Port registers within 30 ps of their mean (flat) | 13.2 ps at SS, 12.7 ps at FF | 12.8 ps at SS, 16.7 ps at FF (`make checks-fast`) |
+| Power, locked workload (TT) | 302.21 mW | 303.89 mW |
+| Power by the project's method: locked workload, routed 64-byte stream, MBIST | 303.49, 303.10, 279.08 mW | 305.18, 304.75, 280.84 mW; the locked workload is still the heavier (`make power-fast`) |
+| Top's own cells routed, SLVT share | 20,230, 9.9% | 22,240, 12.3% |
+| Hold buffers | 1,385 | 2,816 (runs/hold-buffers-2.1.rst) |
+| Routed 64-byte line rate on the final netlists | 100.000% | 100.000% (`make routed64-fast`) |
+
+The grade's top has twice the hold buffers with the mends. The commit
+before them, rebuilt here, gives its old layout again, so the flow is
+unchanged: on the new netlist the repair at global route sized every cell
+for setup and then padded the `dec_data` paths from the slices into the
+east skids (runs/ipp_top_fast-2.rst). Nothing was changed to bring them
+back down.
+
+Release 2.0's slice rebuilds byte for byte (`make release-2.0-slice-check`,
+in `make signoff`). `make release-2.0-check`, which holds the top's
+netlist, DEF and SPEF of the release run of `46f14a8` as well, no longer
+runs in `make signoff` or CI; it passes at commit `545afc7` and earlier.
+
 ## Targets and results
 
 Release 1.2's figures are from the layouts that `make srcfirst-all` builds
-on release 1.1's, release 2.0's from the derivative's layouts. Whole-run
-figures are from the run records named; the rest are from the project's
-checks and simulations in the release run of a clean clone of `46f14a8`
-(runs/release-2.0.rst), which rebuilt every layout, or from the earlier
-records named. Where release 1.2 left a figure as release 1.1 had it, the
+on release 1.1's, release 2.0's from the derivative's layouts, its top's
+with the mends (commit `5f30ca3`). Whole-run figures are from the run
+records named; the rest are from the project's checks and simulations, for
+release 1.2 in the release run of a clean clone of `46f14a8`
+(runs/release-2.0.rst), which rebuilt every layout, for release 2.0 on the
+layouts of `5f30ca3`, or from the earlier records named. Where release 1.2 left a figure as release 1.1 had it, the
 row says so. The derivative's own targets (utilization, outline, aspect)
 are in doc/spec.rst, section Release 2.0; every other target is the first
 die's. Release 2.1's figures against release 2.0's are in the table of the
@@ -262,11 +362,11 @@ Release 2.1.
 
 | Target | Specification | Release 1.2 | Release 2.0 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | slice and top SIGNOFF PASS with the release bars; releases 1.0 and 1.1 too | slice and top SIGNOFF PASS with the release bars | runs/release-2.0.rst |
-| Core clock, 909 ps at SS, 0.63 V, 100 C, 5% OCV | setup met | slice +6.1 ps; top +39.3 ps, every mode | slice +12.4 ps; top +51.9 ps, every mode | ipp_slice_srcfirst-1, ipp_top_srcfirst-1; ipp_slice_compact-1, ipp_top_compact-1 |
-| Hold at SS and FF, four modes | met | slice +12.0 ps at FF; top +13.4 ps at FF | slice +4.0 ps at FF; top +17.4 ps at FF | the same |
-| Flat timing across the hierarchy, four modes | met | setup +21.0 ps at SS (func, capture, mbist), +692 ps in shift; hold +23.1 ps at SS, +13.1 ps at FF | setup +27.0 ps at SS (func, capture, mbist), +632.9 ps in shift; hold +6.7 ps at SS, +4.1 ps at FF | `make flat-srcfirst`; `make flat-compact` |
-| Port registers within 30 ps of their mean | 30 ps | 19.2 ps at SS, 6.9 ps at FF, 1,528 registers of both levels | 17.4 ps at SS, 15.4 ps at FF, 1,528 registers of both levels | `make checks-srcfirst`; `make checks-compact` |
+| Sign-off | SIGNOFF PASS at every level | slice and top SIGNOFF PASS with the release bars; releases 1.0 and 1.1 too | slice and top SIGNOFF PASS with the release bars (before the mends, and with them on a rebuild) | runs/release-2.0.rst; ipp_slice_compact-1, ipp_top_compact-2 |
+| Core clock, 909 ps at SS, 0.63 V, 100 C, 5% OCV | setup met | slice +6.1 ps; top +39.3 ps, every mode | slice +12.4 ps; top +17.7 ps, every mode | ipp_slice_srcfirst-1, ipp_top_srcfirst-1; ipp_slice_compact-1, ipp_top_compact-2 |
+| Hold at SS and FF, four modes | met | slice +12.0 ps at FF; top +13.4 ps at FF | slice +4.0 ps at FF; top +17.2 ps at FF | the same |
+| Flat timing across the hierarchy, four modes | met | setup +21.0 ps at SS (func, capture, mbist), +692 ps in shift; hold +23.1 ps at SS, +13.1 ps at FF | setup +10.4 ps at SS (func, capture, mbist), +655.1 ps in shift; hold +6.7 ps at SS, +4.1 ps at FF | `make flat-srcfirst`; `make flat-compact` |
+| Port registers within 30 ps of their mean | 30 ps | 19.2 ps at SS, 6.9 ps at FF, 1,528 registers of both levels | 11.7 ps at SS, 11.0 ps at FF, 1,528 registers of both levels | `make checks-srcfirst`; `make checks-compact` |
 | Bridged 64-byte line rate | at least 99.9% | 100% (slice), 100% (top, worst slice) | 100%, 100% | whole runs, bench |
 | Routed 80-byte line rate | at least 99.9% | 100%, 100% | 100%, 100% | whole runs, bench |
 | Bridged latency | at most 13 cycles | 12 (slice), 13 (top) | 12, 13 | whole runs, bench |
@@ -275,15 +375,15 @@ Release 2.1.
 | Die area | first die: slice at most 11,400 um2, top 126,000 um2; release 2.0: the trial's outline | slice 11,244 um2, top 124,370 um2 (501.2 x 248.1 um) | slice 8,448 um2 (96 x 88 um), top 97,747 um2 (439.884 x 222.21 um) | whole runs, goals |
 | Top aspect (release 2.0) | 1.9:1 to 2.1:1 | 2.02:1 | 1.98:1 | `make checks-compact` |
 | Slice cells | 24,000 planned, ceiling 48,000 | 9,910 at synthesis; 13,510 routed, 150 spares and ties among them | 9,863 at synthesis; 13,677 routed, 120 spares and ties among them | `make checks-srcmac`; `make checks-compact` |
-| Top's own cells | 15,000 planned, ceiling 30,000 | 11,849 at synthesis; 20,873 routed, 225 spares and ties among them | 11,849 at synthesis; 22,237 routed, 195 spares and ties among them | the same |
+| Top's own cells | 15,000 planned, ceiling 30,000 | 11,849 at synthesis; 20,873 routed, 225 spares and ties among them | 11,900 at synthesis; 22,755 routed, 225 spares and ties among them | the same |
 | Starting slice utilization | 56% on the first die, 75.4% on the derivative | 56.1% | 75.35% at the floorplan (the generator's 75.36%), 76.43% placed | `make checks`, `make checks-compact` |
 | Channels between slices | at most 10 um | 9.61 um channels, 9.96 um spine | 9.60 um channels, 9.96 um spine | the same |
 | SLVT share | at most 28% of cells | 3.7% slice, 7.7% top's own, 4.4% whole design | 2.9% slice, 7.7% top's own, 3.7% whole design | `make checks-srcmac`; `make checks-compact` |
-| Static IR drop | 0.6% slice, 1.8% top | slice 0.414% VDD; top 1.568% VDD, as in release 1.1 | slice 0.164% VDD, 0.150% VSS; top 1.048% VDD, 1.228% VSS | whole runs |
-| IR drop of both levels at 1.25 times the workload | 3% per rail | 2.478% VDD, 2.115% VSS | 1.515% VDD, 1.723% VSS | `make checks-srcmac`; `make checks-compact` |
-| Power workload | heavier of traffic and MBIST | traffic: slice 33.00 mW, top 278.50 mW (release 1.0's MBIST: 30.77 and 276.25) | traffic: slice 33.08 mW, top 278.38 mW | whole runs, runs/power.rst |
-| DRC and LVS | no error beyond a stock block's | 0 on the windows checked: the slice 83 of 132 over eight draws, every one of the 29 windows that the ECO touched among them, the top 255 of 1,275; LVS clean at both | 0 on the windows checked over three draws: the slice 51 of 90, the top 372 of 1,012; LVS clean at both | runs/release-1.2.rst; runs/release-2.0.rst |
-| Scan chains within 2% | 2% | eight chains of 4,688 to 4,689 flops, spread 0.02%; 25 spare flops outside them | eight chains of 4,688 to 4,689 flops, spread 0.02%; 77 spare flops (8 a slice, 13 in the top) outside them | `make checks-srcmac`; `make checks-compact` |
+| Static IR drop | 0.6% slice, 1.8% top | slice 0.414% VDD; top 1.568% VDD, as in release 1.1 | slice 0.164% VDD, 0.150% VSS; top 1.048% VDD, 1.230% VSS | whole runs |
+| IR drop of both levels at 1.25 times the workload | 3% per rail | 2.478% VDD, 2.115% VSS | 1.515% VDD, 1.725% VSS | `make checks-srcmac`; `make checks-compact` |
+| Power workload | heavier of traffic and MBIST | traffic: slice 33.00 mW, top 278.50 mW (release 1.0's MBIST: 30.77 and 276.25) | traffic: slice 33.08 mW, top 278.69 mW | whole runs, runs/power.rst |
+| DRC and LVS | no error beyond a stock block's | 0 on the windows checked: the slice 83 of 132 over eight draws, every one of the 29 windows that the ECO touched among them, the top 255 of 1,275; LVS clean at both | 0 on the windows checked: the slice 51 of 90 over three draws, the mended top 203 of 1,012 in its one draw (372 over three draws before the mends); LVS clean at both | runs/release-1.2.rst; runs/release-2.0.rst, ipp_top_compact-2 |
+| Scan chains within 2% | 2% | eight chains of 4,688 to 4,689 flops, spread 0.02%; 25 spare flops outside them | eight chains of 4,688 to 4,689 flops, spread 0.02%; 79 spare flops (8 a slice, 15 in the top) outside them | `make checks-srcmac`; `make checks-compact` |
 | Four-state reset, no unknown control output | none | passes on the RTL, the synthesized and the final netlists | passes on the final netlists | `make sim-x-reset`, `make sim-compact` |
 | MBIST on the final netlist | passes, faults found | no fault: pass; a fault in each macro shape reported at the right slice, macro and address | no fault: pass; faults in a way, an upper bridge-domain half and a gateway MAC table reported at slice 1 macro 2 address 200, slice 3 macro 5 address 0 and slice 6 macro 7 address 100 | `make sim-srcmac`; `make sim-compact` |
 | Coverage | 90% lines and branches | slice 100%, 100%; top 99.7% lines, 99.5% branches | the same | whole runs |
@@ -299,7 +399,7 @@ are given in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: benches, coverage and mutants at both levels for release 1.0 and for the release 1.1 and 1.2 patches, the spare mapping's cases, the first die's, the derivative's and the 1.2 GHz grade's slice through placement with their floorplan checks and equivalence, the derivative's plan check and its bad plans, the outline check's bad case, the early sign-off of both levels of all three, and the grade's routed 64-byte stream with its bad case |
+| `make ci` | the test command: benches, coverage and mutants at both levels for release 1.0 and for the release 1.1 and 1.2 patches, and at the top with the mends, the mends' simulations on the RTL with and without them, the spare mapping's cases, the first die's, the derivative's and the 1.2 GHz grade's slice through placement with their floorplan checks and equivalence, the derivative's plan check and its bad plans, the outline check's bad case, the early sign-off of both levels of all three, and the grade's routed 64-byte stream with its bad case |
 | `make LEVEL=ipp_slice place` | synthesis, floorplan and placement of the slice (`LEVEL=ipp_top` for the top) |
 | `make LEVEL=ipp_slice final views` | routing, GDS and the slice's LEF and Liberty views |
 | `make LEVEL=ipp_top eco` | the top's layout with its timing ECO on the routed wires, and its GDS |
@@ -320,7 +420,9 @@ are given in [tools/README.rst](tools/README.rst).
 | `make flat-compact checks-compact checks-compact-cases sim-compact proofs-compact` | flat timing, the checks (with the outline, aspect and the derivative's plan), their bad cases, the netlist simulations and the shift hold proof on the release 2.0 layouts |
 | `make handoff-compact`, `make hold-trace-compact`, `make spine-pins-compact` | the release 2.0 views, scan description, spine pin order and spare lists in `build/handoff-2.0`; the trace of its top's hold buffers; its spine pin order (doc/spine_pins_compact.txt) |
 | `make drop-maps-compact`, `make drc-seeds-compact drc-windows-compact` | release 2.0's drop maps from its whole runs; two more drc draws of each level and the list of windows checked |
-| `make release-2.0-check` | release 2.0's netlists, DEF, SPEF, slice LEF and Liberty against runs/release-2.0.sha256 |
+| `make release-2.0-slice-check` | release 2.0's slice netlist, DEF, SPEF, LEF and Liberty against runs/release-2.0.sha256 |
+| `make release-2.0-check` | all of release 2.0's files of `46f14a8` against runs/release-2.0.sha256, the top's too; it passes at commit `545afc7` and earlier, since the top now takes the mends |
+| `make mends-sources`, `make sim-mends` | release 1.2's sources with the mends in `build/mends/src`; the mends' two simulations on those and on release 1.2's RTL, which must fail them |
 | `make fast-trial` | the 1.2 GHz grade's trial: both levels placed at 833 ps and the endpoints near failing by class (runs/fast-trial.rst) |
 | `make LEVEL=ipp_slice VARIANT=fast final views`, `make LEVEL=ipp_top VARIANT=fast eco` | release 2.1's slice and top at 833 ps on release 2.0's die |
 | `make flat-fast far-ports-fast checks-fast checks-fast-cases sim-fast proofs-fast` | flat timing, the far port paths, the checks, their bad cases, the netlist simulations at 833 ps and the shift hold proof on the release 2.1 layouts |
@@ -344,15 +446,17 @@ content of their inputs changes.
 - `doc/spine_pins_fast.txt`: the same for release 2.1 (generated by `make spine-pins-fast`)
 - `eco/srcmac.patch`: release 1.1's RTL, model, generator, cases and bench changes, which make applies to a copy of the sources
 - `eco/srcfirst.patch`: release 1.2's, which make applies on top of the first to a copy of its own
+- `eco/mends.patch`: the mends of the APB slave and the TAP, which make applies on top of both to a copy of its own for the tops of releases 2.0 and 2.1
 - `runs/`: the run table and a record of each run that decided something
 
 ## Closed and open
 
 Closed:
 - Specification, interface, constraints document, review table (R1 to R16,
-  P1 to P4, E1 to E5, M1 to M4 and D1 to D5) and integration notes. RTL
-  frozen at commit `ecb0b15`: a later RTL change needs a reason from a
-  report, a review row or a failing test.
+  P1 to P4, E1 to E5, M1 to M4, D1 to D5, G1 to G4 and F1 to F3) and
+  integration notes. RTL frozen at commit `ecb0b15`: a later RTL change
+  needs a reason from a report, a review row or a failing test, as the
+  mends had (rows F1 and F2).
 - Reference model, generated cases, both benches and the project
   simulations, the counter carry run among them. CI (`make ci`) passed from
   a clean clone with an empty HOME at commit `54fe74b` in 8 min 58 s.
@@ -379,12 +483,22 @@ Closed:
 - Release 2.0 at commit `46f14a8` (runs/release-2.0.rst): release 1.2's
   function on a die 21.4% smaller, chosen by a grid trial; both levels
   SIGNOFF PASS with the release bars, flat timing, the checks, the netlist
-  simulations and the hand-off (`build/handoff-2.0`) on its layouts. CI,
+  simulations and the hand-off (`build/handoff-2.0`) on its layouts.
+- Release 2.0 with the mends (runs/mends.rst, runs/ipp_top_compact-2.rst):
+  the top built again from the mended sources, SIGNOFF PASS, with its
+  slice byte for byte release 2.0's and SIGNOFF PASS again; flat timing,
+  the checks and their bad cases, the netlist simulations with both mends'
+  benches, the shift hold proof and the hand-off pass on its layouts. The
+  mends' two simulations pass on the mended RTL and fail on release 1.2's.
+- The first die's flat step is judged against zero (`make flat`), and
+  release 1.0's layouts meet it in all eight sessions. CI,
   with the derivative's floorplan, plan check, outline check and their bad
   cases, passed from a clean clone with an empty HOME at commit `f1df730`
   in 23 min 13 s (at `88077ba` in 42 min 14 s, beside a release run).
 - Release 2.0's netlists, DEF, SPEF, slice LEF and Liberty have checksums
-  from its release run (`make release-2.0-check`, runs/release-2.0.sha256).
+  from its release run (runs/release-2.0.sha256); the slice's are held in
+  `make signoff` (`make release-2.0-slice-check`), and the whole set
+  (`make release-2.0-check`) at commit `545afc7` and earlier.
 - Release 2.1's layouts (the 1.2 GHz grade): both levels meet 833 ps in
   every mode at SS and FF and flat, with the trial, the output budget fix,
   the scan stitch by clock net and the ECO order recorded
@@ -397,7 +511,8 @@ Closed:
   slice) and the shift hold proof pass (`make sim-fast proofs-fast`).
 - Spare cells at both levels of both dies, outside the scan chains, listed
   for the next change in metal alone: the first die's 140 and 210 (ten of
-  the slice's used by release 1.2), the derivative's 112 and 182 with 8 and 13 tie cells, all free.
+  the slice's used by release 1.2), the derivative's 112 and (with the
+  mends) 210, with 8 and 15 tie cells, all free.
 - Static IR drop at both levels and combined, and flat timing in all four
   modes at SS and FF, on both dies.
 - Hand-off of every release: LEF, Liberty (SS, FF, TT), netlist, SPEF,
@@ -405,6 +520,14 @@ Closed:
   checked against simulation, and the spine pin order.
 
 Open:
+- Releases 1.0 to 1.2, and release 2.0 as signed off at `46f14a8`, keep
+  both faults of the top's RTL (interface document, sections APB reset and
+  TAP). They were not mended: the mends need a new top, which the first die
+  has not had since release 1.0.
+- No release run of a clean clone was made since the mends: release 2.0
+  with the mends passed the release bars on a rebuild of the working
+  checkout from an empty build folder (`make signoff-compact`), not in the
+  whole `make signoff` of a clean clone.
 - Release 2.1's top: `signoff/pending` lists the locked top bench's
   `resets` run at 833 ps and the gate-level, coverage and mutant items that
   run it. The bench stops on its own window check because its APB
@@ -417,6 +540,23 @@ Open:
   were never checked.
 
 Weaknesses:
+- With the mends, a request that power-up leaves high reads as aborted
+  (STATUS bit 1) after bring-up if the APB reset ends before the core
+  reset has reached the APB slave; no register can tell it from a started
+  write, and the integration notes ask for an APB reset released eight
+  `pclk` cycles or more after the core reset is sampled. The power-up runs
+  force that state by name, so they run on the RTL only
+  (`sim-apb-reset-abort-powerup`: STATUS 0 with the documented bring-up;
+  `sim-apb-reset-abort-powerup-short`: STATUS 2 with the APB reset released
+  one `pclk` cycle after, which is the weakness shown). The abort bench
+  keeps its APB and core resets apart, so the overlapping case, which the
+  interface leaves free, is not run.
+- The mended tops are new layouts, not ECOs of the signed-off ones, and
+  their margins moved: release 2.0's top setup from +51.9 to +17.7 ps (the
+  MBIST first-fail encoder, +10.4 ps flat), release 2.1's from +24.0 to
+  +14.4 ps, and the grade's top holds 2,816 hold buffers against 1,385
+  (runs/ipp_top_fast-2.rst). The mended release 2.0 top's hold buffers
+  were not traced by class (its ECO counts 2,553 repair hold cells).
 - Release 2.1's flat timing counts output budgets from the reference
   register's late clock arrival, as sign-off does; releases 1.x and 2.0
   counted them from the early one, 70 ps lower on the grade's top. Its hold
@@ -424,11 +564,13 @@ Weaknesses:
   touches only the two output-port buffers.
 - Release 2.1's least margins are flat setup in capture mode, +4.2 ps at
   SS into `u_port_vlan.domain_enable` of each slice (the slice alone reads
-  +14.0 ps in capture), and the far descriptor input of slice 7, +23.6 ps
-  flat and +24.0 ps at sign-off. The grade's slice was rebuilt once more after its whole run
-  (the stage check had placed it again); its netlist, DEF, SPEF, LEF and
-  Liberty came out byte for byte the same, and its GDS, which carries the
-  time it was written, was not compared.
+  +14.0 ps in capture), and the far descriptor input of slice 7, +33.4 ps
+  flat and +14.4 ps at sign-off with the mends. The grade's slice has no
+  checksums. Rebuilt from an empty build folder, it passed its whole run
+  again with every recorded figure within 2%, and its netlist, DEF, SPEF,
+  LEF and Liberty equal those that commit `96d5ed9` builds, whose top came
+  out as ipp_top_fast-1's fifth layout again; they were not compared with
+  the files of ipp_slice_fast-1's own run, which are gone.
 - At 833 ps the locked top bench's MBIST window ends 2.8 ns after the last
   March operation (the `mbist_window` bench run by hand at 0.833 ns); the
   power of that window is used as the bench prints it.
@@ -455,14 +597,15 @@ Weaknesses:
   the rebuild below. The rest were never checked.
 - Release 2.0's least margins are the slice's hold at FF, +4.0 ps on a
   scan hop inside the output queue (the flow's own report reads 4.1 ps on
-  the same path), and flat hold at FF, +4.1 ps in every mode, on the same scan hop inside
-  each slice.
+  the same path), flat hold at FF, +4.1 ps in every mode, on the same scan
+  hop inside each slice, and with the mends the top's setup into the MBIST
+  first-fail encoder, +17.7 ps at sign-off and +10.4 ps flat.
 - The derivative slice's own flow report reads -6.9 ps of setup on the
   `dec_data` outputs, where sign-off reads +23.1 ps: the flow's output
   budget counts a reference clock latency of 191.0 ps against the
   launching register's 233.5 ps. The difference was not traced further.
-- The derivative top holds 3,285 hold buffers against release 1.1's 2,321
-  (runs/hold-buffers-2.0.rst). Flat timing needs 536 of them at 0 ps; none
+- The derivative top held 3,285 hold buffers before the mends, against
+  release 1.1's 2,321 (runs/hold-buffers-2.0.rst). Flat timing needs 536 of them at 0 ps; none
   was removed, and no shared trunk was tried.
 - The grid trial's figures are its own solutions scaled by the first die's
   ratio of sign-off to trial; sign-off then read the derivative below
