@@ -205,6 +205,14 @@ Flat timing, the checks and their bad cases, the shift hold proofs, the
 hand-off lists and, for release 2.1, the far ports, the routed 64-byte
 stream and the power of the project's workloads passed in both chains.
 
+Two more drc draws of each top (seeds 1 and 2, ``make drc-seeds-compact
+CP_DRC_LEVELS=ipp_top_compact`` and ``make drc-seeds-fast
+FT_DRC_LEVELS=ipp_top_fast``) passed with no violation beyond stock
+markers. With the whole runs' draws they covered 361 of release 2.0's 1,012
+top windows and 374 of release 2.1's (``scripts/drc_windows.py``,
+runs/release-2.0-drc-top.txt and runs/release-2.1-drc-top.txt, written
+again from these draws).
+
 Not done
 --------
 

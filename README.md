@@ -382,7 +382,7 @@ Release 2.1.
 | Static IR drop | 0.6% slice, 1.8% top | slice 0.414% VDD; top 1.568% VDD, as in release 1.1 | slice 0.164% VDD, 0.150% VSS; top 1.048% VDD, 1.230% VSS | whole runs |
 | IR drop of both levels at 1.25 times the workload | 3% per rail | 2.478% VDD, 2.115% VSS | 1.515% VDD, 1.725% VSS | `make checks-srcmac`; `make checks-compact` |
 | Power workload | heavier of traffic and MBIST | traffic: slice 33.00 mW, top 278.50 mW (release 1.0's MBIST: 30.77 and 276.25) | traffic: slice 33.08 mW, top 278.69 mW | whole runs, runs/power.rst |
-| DRC and LVS | no error beyond a stock block's | 0 on the windows checked: the slice 83 of 132 over eight draws, every one of the 29 windows that the ECO touched among them, the top 255 of 1,275; LVS clean at both | 0 on the windows checked: the slice 51 of 90 over three draws, the mended top 203 of 1,012 in its one draw (372 over three draws before the mends); LVS clean at both | runs/release-1.2.rst; runs/release-2.0.rst, ipp_top_compact-2 |
+| DRC and LVS | no error beyond a stock block's | 0 on the windows checked: the slice 83 of 132 over eight draws, every one of the 29 windows that the ECO touched among them, the top 255 of 1,275; LVS clean at both | 0 on the windows checked: the slice 51 of 90 over three draws, the mended top 361 of 1,012 over three draws (372 before the mends); LVS clean at both | runs/release-1.2.rst; runs/release-2.0.rst, ipp_top_compact-2 |
 | Scan chains within 2% | 2% | eight chains of 4,688 to 4,689 flops, spread 0.02%; 25 spare flops outside them | eight chains of 4,688 to 4,689 flops, spread 0.02%; 79 spare flops (8 a slice, 15 in the top) outside them | `make checks-srcmac`; `make checks-compact` |
 | Four-state reset, no unknown control output | none | passes on the RTL, the synthesized and the final netlists | passes on the final netlists | `make sim-x-reset`, `make sim-compact` |
 | MBIST on the final netlist | passes, faults found | no fault: pass; a fault in each macro shape reported at the right slice, macro and address | no fault: pass; faults in a way, an upper bridge-domain half and a gateway MAC table reported at slice 1 macro 2 address 200, slice 3 macro 5 address 0 and slice 6 macro 7 address 100 | `make sim-srcmac`; `make sim-compact` |
@@ -588,13 +588,14 @@ Weaknesses:
   default seed and 1 to 7) covered 83 windows, every one of the 29 that
   hold a rerouted net or a used spare among them (`scripts/eco_windows.py`,
   runs/release-1.2-drc-slice.txt). On release 2.0's layouts three draws (the default seed, 1 and 2)
-  covered 51 of the slice's 90 windows and 372 of the top's 1,012, all
-  clean beyond stock markers (runs/release-2.0-drc-slice.txt,
+  covered 51 of the slice's 90 windows and, on the mended top, 361 of its
+  1,012, all clean beyond stock markers (runs/release-2.0-drc-slice.txt,
   runs/release-2.0-drc-top.txt). On release 2.1's layouts three draws
-  covered 50 of the slice's 90 windows and 374 of the top's 1,012, all
-  clean beyond stock markers (runs/release-2.1-drc-slice.txt,
+  covered 50 of the slice's 90 windows and, on the mended top, 374 of its
+  1,012, all clean beyond stock markers (runs/release-2.1-drc-slice.txt,
   runs/release-2.1-drc-top.txt); the slice's draws ran on its GDS before
-  the rebuild below. The rest were never checked.
+  the rebuild below. The tops' draws ran on the rebuild of 2026-12-22
+  (runs/mends.rst). The rest were never checked.
 - Release 2.0's least margins are the slice's hold at FF, +4.0 ps on a
   scan hop inside the output queue (the flow's own report reads 4.1 ps on
   the same path), flat hold at FF, +4.1 ps in every mode, on the same scan
