@@ -67,7 +67,7 @@ the layouts of commit `5f30ca3`, its slice's from those of `f6257b3`; both
 levels, rebuilt from an empty build folder on another machine, gave the
 same figures and verdicts again (`make signoff-fast`). `make
 ci` passed from a clean clone of `441639c` with an empty HOME in 20 min 3 s on a new machine (at `5f30ca3` in 51 min 3 s,
-beside the whole runs of both grades' tops.
+beside the whole runs of both grades' tops).
 
 ## Release 1.1
 
